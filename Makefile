@@ -11,6 +11,8 @@ CI_OUT  := build/ci
 -include flow/flow.mk
 -include flow/milvus_nav.mk
 -include flow/scan/scan.mk
+-include flow/checks/checks.mk
+-include tests/final/final.mk
 
 .PHONY: ci lock model-test function function-nav_slice function-milvus_nav \
         mutants mutants-nav_slice mutants-milvus_nav coverage \

@@ -43,6 +43,14 @@ SLICE_FP_INPUTS    := $(SLICE_OUT)/1_synth.v $(SLICE_FLOW)/floorplan.tcl $(SLICE
 SLICE_PLACE_INPUTS := $(SLICE_OUT)/2_floorplan.odb $(SLICE_FLOW)/place.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
 
+SLICE_CTS_INPUTS   := $(SLICE_OUT)/3_scan.odb $(SLICE_FLOW)/cts.tcl flow/lib/clock.tcl flow/lib/reports_clock.tcl \
+                      $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
+
+SLICE_ROUTE_INPUTS := $(SLICE_OUT)/4_cts.odb $(SLICE_FLOW)/route.tcl flow/lib/reports_clock.tcl \
+                      $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
+SLICE_FINAL_INPUTS := $(SLICE_OUT)/5_route.odb $(SLICE_FLOW)/final.tcl flow/lib/reports_clock.tcl \
+                      $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
+
 SLICE_ENV := TMPDIR=/tmp FLOW_SETUP=$(SLICE_FLOW)/setup.tcl FLOW_BUILD=$(SLICE_OUT)
 
 # A stage reruns when the content of its inputs changes, not their dates. The
@@ -58,7 +66,8 @@ SLICE_YOSYS_VERSION    = $(shell $(SLICE_YOSYS) -V 2>/dev/null)
 SLICE_OPENROAD_VERSION = $(shell openroad -version 2>/dev/null)
 
 .PHONY: synth-nav_slice trial-nav_slice floorplan-nav_slice place-nav_slice \
-        picture-nav_slice views-nav_slice check-floorplan-nav_slice clean-nav_slice slice-force
+        picture-nav_slice views-nav_slice check-floorplan-nav_slice clean-nav_slice slice-force \
+        cts-nav_slice route-nav_slice final-nav_slice gds-nav_slice
 
 synth-nav_slice:     $(SLICE_OUT)/1_synth.v
 trial-nav_slice:     $(SLICE_TRIAL)/trial_lanes.txt
@@ -162,6 +171,63 @@ $(SLICE_OUT)/reports/place.png: $(SLICE_OUT)/3_place.odb flow/lib/picture.tcl fl
 	FLOW_ODB=$< FLOW_PICTURE=$(basename $@) FLOW_PICTURE_GROUPS="$(SLICE_PICTURE_GROUPS)" \
 	    $(SLICE_XVFB) $(SLICE_OPENROAD) flow/lib/picture.tcl > $(SLICE_LOGS)/3_place_picture.log 2>&1 \
 	    || { tail -20 $(SLICE_LOGS)/3_place_picture.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Clock tree and timing repair
+# -----------------------------------------------------------------------------
+
+cts-nav_slice: $(SLICE_OUT)/4_cts.odb
+
+$(SLICE_STAMPS)/cts.sha: slice-force $(SLICE_OUT)/3_scan.odb
+	$(call slice_stamp,$(SLICE_CTS_INPUTS),$(SLICE_OPENROAD_VERSION))
+
+$(SLICE_OUT)/4_cts.odb: $(SLICE_STAMPS)/cts.sha
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/cts.tcl > $(SLICE_LOGS)/4_cts.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/4_cts.log; exit 1; }
+	@head -4 $(SLICE_OUT)/reports/cts_timing.rpt
+	@head -4 $(SLICE_OUT)/reports/cts_hold.rpt
+	@cat $(SLICE_OUT)/reports/cts_area.rpt
+
+# -----------------------------------------------------------------------------
+# Routing, fill and GDS
+# -----------------------------------------------------------------------------
+
+route-nav_slice: $(SLICE_OUT)/5_route.odb
+final-nav_slice: $(SLICE_OUT)/6_final.odb
+gds-nav_slice:   $(SLICE_OUT)/6_final.gds
+
+$(SLICE_STAMPS)/route.sha: slice-force $(SLICE_OUT)/4_cts.odb
+	$(call slice_stamp,$(SLICE_ROUTE_INPUTS),$(SLICE_OPENROAD_VERSION))
+
+$(SLICE_OUT)/5_route.odb: $(SLICE_STAMPS)/route.sha
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/route.tcl > $(SLICE_LOGS)/5_route.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/5_route.log; exit 1; }
+	@head -4 $(SLICE_OUT)/reports/grt_timing.rpt
+	@grep -A12 "Final congestion report" $(SLICE_LOGS)/5_route.log | tail -13
+
+$(SLICE_STAMPS)/final.sha: slice-force $(SLICE_OUT)/5_route.odb
+	$(call slice_stamp,$(SLICE_FINAL_INPUTS),$(SLICE_OPENROAD_VERSION))
+
+$(SLICE_OUT)/6_final.odb $(SLICE_OUT)/6_final.def $(SLICE_OUT)/6_final.v $(SLICE_OUT)/6_final.spef &: \
+        $(SLICE_STAMPS)/final.sha
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/final.tcl > $(SLICE_LOGS)/6_final.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/6_final.log; exit 1; }
+	@head -4 $(SLICE_OUT)/reports/final_timing.rpt
+	@head -4 $(SLICE_OUT)/reports/final_hold.rpt
+
+SLICE_GDS_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(foreach m,fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+SLICE_GDS_CELLS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.def flow/lib/gds.sh
+	flow/lib/gds.sh $(SLICE_DESIGN) $< $@ $(SLICE_GDS_LEFS) -- $(SLICE_GDS_CELLS) \
+	    > $(SLICE_LOGS)/6_gds.log 2>&1 || { tail -20 $(SLICE_LOGS)/6_gds.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Views

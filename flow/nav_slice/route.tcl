@@ -1,0 +1,65 @@
+# ============================================================================
+# route.tcl
+# Global route, repair and detailed route of nav_slice
+# ============================================================================
+
+source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join [file dirname [info script]] .. lib reports.tcl]
+source [file join [file dirname [info script]] .. lib reports_clock.tcl]
+
+set route_iterations   30
+set drt_end_iteration  64
+set hold_margin        8
+
+flow_read_kit {slow fast}
+read_db [file join $flow_build 4_cts.odb]
+flow_set_rc
+set_dont_use [get_lib_cells $synth_dont_use]
+set ::clock_tree_built 1
+flow_read_sdc $::env(FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+flow_step global_route
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+pin_access
+global_route -congestion_iterations $route_iterations -verbose \
+    -congestion_report_file [file join $flow_reports route_congestion.rpt]
+estimate_parasitics -global_routing
+flow_report_timing grt_before_repair
+flow_report_hold grt_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+flow_step repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file \
+    [file join $flow_reports route_congestion_repair.rpt]
+estimate_parasitics -global_routing
+flow_report_timing grt
+flow_report_hold grt
+write_guides [file join $flow_build route.guide]
+flow_save 5_1_grt.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+flow_step detailed_route
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] \
+    -droute_end_iter $drt_end_iteration \
+    -output_drc [file join $flow_reports route_drc.rpt] \
+    -drc_report_iter_step 10 -save_guide_updates -verbose 1
+check_antennas -report_file [file join $flow_reports route_antennas.rpt]
+flow_save 5_route.odb
+flow_step done
