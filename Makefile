@@ -22,6 +22,8 @@ CI_OUT  := build/ci
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+# CI places the slice but doesn't route it, so its views come from placement.
+ci: SLICE_VIEW_STAGE = place
 ci: lock model-test reset-sim function mutants coverage place-nav_slice views-nav_slice early check-floorplan
 
 lock:
@@ -64,3 +66,32 @@ early-nav_slice: place-nav_slice
 
 early-milvus_nav: milvus_nav-synth
 	$(SIGNOFF) run signoff/milvus_nav.toml --early build/milvus_nav/1_synth.v -j $(THREADS) --out $(CI_OUT)/milvus_nav_early
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Both levels are built to GDS, the slice is signed off first (the top's
+# levels check reads its run), and the project's own checks and gate-level
+# simulations follow. Every step runs even when one before it fails, and the
+# target fails at the end if any did.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-build signoff-nav_slice signoff-milvus_nav signoff-own
+
+signoff:
+	@failed=0; \
+	for step in signoff-build signoff-nav_slice signoff-milvus_nav signoff-own; do \
+	    $(MAKE) --no-print-directory $$step || { echo "SIGNOFF STEP FAILED: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
+
+signoff-build: gds-nav_slice views-nav_slice gds-milvus_nav
+
+signoff-nav_slice: gds-nav_slice
+	$(SIGNOFF) run signoff/nav_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/nav_slice
+
+signoff-milvus_nav: gds-milvus_nav views-nav_slice
+	$(SIGNOFF) run signoff/milvus_nav.toml -j $(THREADS) --out $(SIGNOFF_OUT)/milvus_nav
+
+signoff-own: checks scan-sim-final reset-sim-final bist-sim-final

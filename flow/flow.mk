@@ -233,22 +233,24 @@ $(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.def flow/lib/gds.sh
 # Views
 # -----------------------------------------------------------------------------
 
-# The views come from the placed database by default. SLICE_VIEW_STAGE=floorplan
-# writes them from the floorplan, early enough for the top's floorplan: the
-# abstract is then final in outline and pins, but the timing is not. Either
-# way the clock is ideal, and each file names the stage it came from.
-SLICE_VIEW_STAGE ?= place
-SLICE_VIEW_ODB   := $(SLICE_OUT)/$(if $(filter floorplan,$(SLICE_VIEW_STAGE)),2_floorplan,3_place).odb
+# The views come from the routed block by default. SLICE_VIEW_STAGE=place
+# writes them from the placed database (CI does, since it doesn't route), and
+# SLICE_VIEW_STAGE=floorplan from the floorplan, early enough for the top's
+# floorplan. Views of an unrouted block have an ideal clock, and each file
+# names the stage it came from.
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEW_ODB    = $(SLICE_OUT)/$(if $(filter floorplan,$(SLICE_VIEW_STAGE)),2_floorplan,$(if $(filter place,$(SLICE_VIEW_STAGE)),3_place,6_final)).odb
+SLICE_VIEW_EXTRA  = $(if $(filter final,$(SLICE_VIEW_STAGE)),$(SLICE_OUT)/6_final.spef)
 SLICE_VIEW_LIBS  := $(foreach corner,slow fast typical,$(SLICE_VIEWS)/$(SLICE_DESIGN)_$(corner).lib)
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/$(SLICE_DESIGN).lef $(SLICE_VIEW_LIBS)
-SLICE_VIEW_INPUTS = $(SLICE_VIEW_ODB) $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/setup.tcl \
+SLICE_VIEW_INPUTS = $(SLICE_VIEW_ODB) $(SLICE_VIEW_EXTRA) $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/setup.tcl \
                     $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
 
 SLICE_VIEW_ENV = $(SLICE_ENV) FLOW_VIEW_ODB=$(SLICE_VIEW_ODB) FLOW_SDC=$(SLICE_SDC) SDC_NO_DRIVERS=1
 
 views-nav_slice: $(SLICE_VIEW_FILES)
 
-$(SLICE_STAMPS)/views.sha: slice-force $(SLICE_VIEW_ODB)
+$(SLICE_STAMPS)/views.sha: slice-force $(SLICE_VIEW_ODB) $(SLICE_VIEW_EXTRA)
 	$(call slice_stamp,$(SLICE_VIEW_INPUTS),$(SLICE_OPENROAD_VERSION) $(SLICE_VIEW_STAGE))
 
 $(SLICE_VIEWS)/$(SLICE_DESIGN).lef: $(SLICE_STAMPS)/views.sha

@@ -128,6 +128,26 @@ from   = ["rst_n", "presetn", "trst_n", "u_apb.link_rst_n_pclk*"]
 modes  = ["shift", "capture"]
 reason = "test_mode passes each reset pin straight through its reset_sync, and the tester holds the resets steady around the shift and capture edges"
 
+# -----------------------------------------------------------------------------
+# Scan and power
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) sit where a top chain passes from pclk flops to clk flops and at the end of each top chain"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+mode    = "func"
+from_ns = "peak_start_ns"
+to_ns   = "peak_end_ns"
+
 [files]
 synth = "build/milvus_nav/1_synth.v"
 odb   = "build/milvus_nav/6_final.odb"

@@ -50,6 +50,26 @@ name      = ["scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
 
+# -----------------------------------------------------------------------------
+# Scan and power
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain ends in a DLLx1 lockup latch, open while clk is low, so that the next chain's first flop takes the bit half a period later"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+mode    = "func"
+from_ns = "peak_start_ns"
+to_ns   = "peak_end_ns"
+
 [files]
 synth = "build/nav_slice/1_synth.v"
 odb   = "build/nav_slice/6_final.odb"

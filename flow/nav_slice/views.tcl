@@ -55,21 +55,29 @@ flow_set_rc
 if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
     error "timing views need SDC_NO_DRIVERS=1"
 }
+set routed [expr {$view_stage eq "6_final"}]
+if {$routed} {
+    read_spef [file join [file dirname $view_odb] 6_final.spef]
+    set ::clock_tree_built 1
+}
 flow_read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+if {!$routed} {
+    estimate_parasitics -placement
+}
 
-# The clock is ideal until the tree is built, so these views carry no
-# insertion delay. Views from the floorplan keep the abstract's pins, but
-# their arcs come from unplaced cells.
-set stage_note [expr {$view_stage eq "2_floorplan" ? "floorplan stage, cells unplaced" : "placement stage"}]
-puts "FLOW view $view_kind from $view_stage: $stage_note, ideal clock, placement parasitics"
+set stage_note [dict get {
+    2_floorplan "floorplan stage, cells unplaced, ideal clock"
+    3_place     "placement stage, placement parasitics, ideal clock"
+    6_final     "routed block, extracted parasitics, propagated clock"
+} $view_stage]
+puts "FLOW view $view_kind from $view_stage: $stage_note"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Before the tree, write_timing_model takes the unbuffered clock net and the
 # clock gates as tree delay (about 230 ps at SS), and a top with an ideal
-# clock subtracts it from every clock-to-output arc. The tree paths are
-# therefore written as zero until the views come from a routed block.
+# clock subtracts it from every clock-to-output arc. Views of an unrouted
+# block therefore write the tree paths as zero.
 proc zero_clock_tree {text} {
     regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\))} \
         $text {\10.00000\20.00000\3} text
@@ -77,6 +85,10 @@ proc zero_clock_tree {text} {
 }
 
 write_timing_model -library_name nav_slice_$view_kind -cell_name nav_slice $view_output.new
-write_with_note $view_output.new \
-    "/* nav_slice $view_kind view from $view_stage: $stage_note, ideal clock */" zero_clock_tree
-puts "FLOW view $view_kind: clock tree paths written as zero"
+if {$routed} {
+    write_with_note $view_output.new "/* nav_slice $view_kind view from $view_stage: $stage_note */"
+} else {
+    write_with_note $view_output.new \
+        "/* nav_slice $view_kind view from $view_stage: $stage_note */" zero_clock_tree
+    puts "FLOW view $view_kind: clock tree paths written as zero"
+}
