@@ -145,3 +145,103 @@ proc flow_attach_macro_clocks {port detached buffer_master} {
             [expr {$best_distance / double($dbu)}]]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# Register clock pins reached from a net through tree buffers and inverters.
+# With stop_at_gates, clock gates end the search; otherwise their outputs are
+# followed too.
+proc flow_clock_sinks {net stop_at_gates} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master] || (!$stop_at_gates && [regexp {^ICG} $master])} {
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                        lappend queue [$term getNet]
+                    }
+                }
+            } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+proc flow_mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# The tree builder clocks the clock gates from a shallow tree of their own,
+# so the registers behind a gate come out 40 to 70 ps ahead of the others.
+# Buffers are added after each such gate until its registers' mean arrival
+# lies within half a buffer of the ungated registers' median. Timing must be
+# set up with propagated clocks.
+proc flow_balance_gated_branches {port buffer_master rounds} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set root [[$block findBTerm $port] getNet]
+    set ungated [flow_clock_sinks $root 1]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [lsort -real [lmap pin $ungated {get_property [get_pins $pin] arrival_max_rise}]]
+        set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        set step_ps 0
+        set inserted 0
+        foreach gate $gates {
+            set gclk [$gate findITerm GCLK]
+            set sinks [flow_clock_sinks [$gclk getNet] 0]
+            if {[llength $sinks] == 0} {
+                continue
+            }
+            set early [expr {$target - [flow_mean_arrival $sinks]}]
+            # One buffer adds about 12 ps at SS.
+            if {$early < 8.0} {
+                continue
+            }
+            set name "clkdly_[string map {. _ \[ _ \] _} [$gate getName]]_$round"
+            set net [odb::dbNet_create $block "${name}_net"]
+            $net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $master $name]
+            set location [$gate getLocation]
+            $buffer setLocation [lindex $location 0] [lindex $location 1]
+            $buffer setPlacementStatus PLACED
+            set old_net [$gclk getNet]
+            $gclk disconnect
+            $gclk connect $net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $old_net
+            incr inserted
+        }
+        puts [format "FLOW clock: round %d, ungated median %.1f ps, %d gated branches delayed" \
+            $round $target $inserted]
+        incr added $inserted
+        if {$inserted == 0} {
+            break
+        }
+    }
+    puts "FLOW clock: $added delay buffers after clock gates"
+}

@@ -14,6 +14,8 @@ set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set cts_cluster_size     16
 set cts_cluster_diameter 20
 set cts_macro_buffer     BUFx12f_ASAP7_75t_L
+set cts_delay_buffer     BUFx4_ASAP7_75t_L
+set cts_balance_rounds   6
 set setup_margin         5
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
 set hold_margin          10
@@ -45,16 +47,19 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -repair_clock_nets
 flow_attach_macro_clocks clk $macro_clock_pins $cts_macro_buffer
+
+# The port budgets count from the registers' mean clock arrival once the
+# tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+flow_read_sdc $::env(FLOW_SDC)
+flow_balance_gated_branches clk $cts_delay_buffer $cts_balance_rounds
 flow_save 4_1_tree.odb
 
 # ----------------------------------------------------------------------------
 # Timing repair with the built tree
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the registers' mean clock arrival once the
-# tree is built, so the constraints are read again.
 flow_step repair_timing
-set ::clock_tree_built 1
 flow_read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 detailed_placement

@@ -24,6 +24,7 @@ flow_read_sdc $::env(FLOW_SDC)
 
 flow_step global_route
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+
 pin_access
 global_route -congestion_iterations $route_iterations -verbose \
     -congestion_report_file [file join $flow_reports route_congestion.rpt]
@@ -35,15 +36,23 @@ flow_report_hold grt_before_repair
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# The incremental router did not finish within 20 minutes after this repair,
+# so the placement is routed again from the start, which takes 2 minutes.
 flow_step repair
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file \
-    [file join $flow_reports route_congestion_repair.rpt]
+flow_save 5_0_repair.odb
+
+# The hold buffers of the input ports (about 750 in the bottom of the port
+# band) leave a few hundred edges of overflow there against the 25% derate.
+# The detailed router, which may use every track, is left to clear them, and
+# its DRC count decides.
+flow_step global_route_repaired
+global_route -congestion_iterations $route_iterations -verbose -allow_congestion \
+    -congestion_report_file [file join $flow_reports route_congestion_repair.rpt]
 estimate_parasitics -global_routing
 flow_report_timing grt
 flow_report_hold grt
