@@ -48,8 +48,16 @@ SLICE_CTS_INPUTS   := $(SLICE_OUT)/3_scan.odb $(SLICE_FLOW)/cts.tcl flow/lib/clo
 
 SLICE_ROUTE_INPUTS := $(SLICE_OUT)/4_cts.odb $(SLICE_FLOW)/route.tcl flow/lib/reports_clock.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
-SLICE_FINAL_INPUTS := $(SLICE_OUT)/5_route.odb $(SLICE_FLOW)/final.tcl flow/lib/reports_clock.tcl \
+SLICE_DROUTE_INPUTS := $(SLICE_OUT)/5_1_grt.odb $(SLICE_FLOW)/droute.tcl \
+                      $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL)
+SLICE_ECO_INPUTS   := $(SLICE_OUT)/5_route.odb $(SLICE_FLOW)/eco.tcl flow/lib/reports_clock.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
+SLICE_FINAL_INPUTS := $(SLICE_OUT)/5_3_eco.odb $(SLICE_FLOW)/final.tcl flow/lib/reports_clock.tcl \
+                      $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
+
+# A second make of the same stage, started beside a running one, fails at
+# once instead of writing the same database.
+SLICE_LOCK = flock -n -E 75 $(SLICE_OUT)/.stage.lock env
 
 SLICE_ENV := TMPDIR=/tmp FLOW_SETUP=$(SLICE_FLOW)/setup.tcl FLOW_BUILD=$(SLICE_OUT)
 
@@ -67,7 +75,7 @@ SLICE_OPENROAD_VERSION = $(shell openroad -version 2>/dev/null)
 
 .PHONY: synth-nav_slice trial-nav_slice floorplan-nav_slice place-nav_slice \
         picture-nav_slice views-nav_slice check-floorplan-nav_slice clean-nav_slice slice-force \
-        cts-nav_slice route-nav_slice final-nav_slice gds-nav_slice
+        cts-nav_slice route-nav_slice eco-nav_slice final-nav_slice gds-nav_slice
 
 synth-nav_slice:     $(SLICE_OUT)/1_synth.v
 trial-nav_slice:     $(SLICE_TRIAL)/trial_lanes.txt
@@ -183,7 +191,7 @@ $(SLICE_STAMPS)/cts.sha: slice-force $(SLICE_OUT)/3_scan.odb
 
 $(SLICE_OUT)/4_cts.odb: $(SLICE_STAMPS)/cts.sha
 	@mkdir -p $(SLICE_LOGS)
-	$(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
+	$(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
 	    $(SLICE_OPENROAD) $(SLICE_FLOW)/cts.tcl > $(SLICE_LOGS)/4_cts.log 2>&1 \
 	    || { tail -20 $(SLICE_LOGS)/4_cts.log; exit 1; }
 	@head -4 $(SLICE_OUT)/reports/cts_timing.rpt
@@ -201,21 +209,44 @@ gds-nav_slice:   $(SLICE_OUT)/6_final.gds
 $(SLICE_STAMPS)/route.sha: slice-force $(SLICE_OUT)/4_cts.odb
 	$(call slice_stamp,$(SLICE_ROUTE_INPUTS),$(SLICE_OPENROAD_VERSION))
 
-$(SLICE_OUT)/5_route.odb: $(SLICE_STAMPS)/route.sha
+$(SLICE_OUT)/5_1_grt.odb: $(SLICE_STAMPS)/route.sha
 	@mkdir -p $(SLICE_LOGS)
-	$(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
-	    $(SLICE_OPENROAD) $(SLICE_FLOW)/route.tcl > $(SLICE_LOGS)/5_route.log 2>&1 \
-	    || { tail -20 $(SLICE_LOGS)/5_route.log; exit 1; }
+	$(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/route.tcl > $(SLICE_LOGS)/5_1_grt.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/5_1_grt.log; exit 1; }
 	@head -4 $(SLICE_OUT)/reports/grt_timing.rpt
-	@grep -A12 "Final congestion report" $(SLICE_LOGS)/5_route.log | tail -13
+	@grep -A12 "Final congestion report" $(SLICE_LOGS)/5_1_grt.log | tail -13
 
-$(SLICE_STAMPS)/final.sha: slice-force $(SLICE_OUT)/5_route.odb
+$(SLICE_STAMPS)/droute.sha: slice-force $(SLICE_OUT)/5_1_grt.odb
+	$(call slice_stamp,$(SLICE_DROUTE_INPUTS),$(SLICE_OPENROAD_VERSION))
+
+$(SLICE_OUT)/5_route.odb: $(SLICE_STAMPS)/droute.sha
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_LOCK) $(SLICE_ENV) \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/droute.tcl > $(SLICE_LOGS)/5_2_route.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/5_2_route.log; exit 1; }
+	@grep "DRT-0199\|Number of violations" $(SLICE_LOGS)/5_2_route.log | tail -3
+
+eco-nav_slice: $(SLICE_OUT)/5_3_eco.odb
+
+$(SLICE_STAMPS)/eco.sha: slice-force $(SLICE_OUT)/5_route.odb
+	$(call slice_stamp,$(SLICE_ECO_INPUTS),$(SLICE_OPENROAD_VERSION))
+
+$(SLICE_OUT)/5_3_eco.odb: $(SLICE_STAMPS)/eco.sha
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl > $(SLICE_LOGS)/5_3_eco.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1; }
+	@head -2 $(SLICE_OUT)/reports/eco_timing.rpt
+	@head -2 $(SLICE_OUT)/reports/eco_hold.rpt
+
+$(SLICE_STAMPS)/final.sha: slice-force $(SLICE_OUT)/5_3_eco.odb
 	$(call slice_stamp,$(SLICE_FINAL_INPUTS),$(SLICE_OPENROAD_VERSION))
 
 $(SLICE_OUT)/6_final.odb $(SLICE_OUT)/6_final.def $(SLICE_OUT)/6_final.v $(SLICE_OUT)/6_final.spef &: \
         $(SLICE_STAMPS)/final.sha
 	@mkdir -p $(SLICE_LOGS)
-	$(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
+	$(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
 	    $(SLICE_OPENROAD) $(SLICE_FLOW)/final.tcl > $(SLICE_LOGS)/6_final.log 2>&1 \
 	    || { tail -20 $(SLICE_LOGS)/6_final.log; exit 1; }
 	@head -4 $(SLICE_OUT)/reports/final_timing.rpt

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] .. lib reports_clock.tcl]
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 flow_read_kit {slow fast}
-read_db [file join $flow_build 5_route.odb]
+read_db [file join $flow_build 5_3_eco.odb]
 flow_set_rc
 
 # ----------------------------------------------------------------------------

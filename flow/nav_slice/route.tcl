@@ -1,6 +1,6 @@
 # ============================================================================
 # route.tcl
-# Global route, repair and detailed route of nav_slice
+# Global route and repair of nav_slice
 # ============================================================================
 
 source [file join [file dirname [info script]] .. lib stage.tcl]
@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] .. lib reports.tcl]
 source [file join [file dirname [info script]] .. lib reports_clock.tcl]
 
 set route_iterations   30
-set drt_end_iteration  64
 set hold_margin        8
 
 flow_read_kit {slow fast}
@@ -59,16 +58,4 @@ flow_report_hold grt
 write_guides [file join $flow_build route.guide]
 flow_save 5_1_grt.odb
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-flow_step detailed_route
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] \
-    -droute_end_iter $drt_end_iteration \
-    -output_drc [file join $flow_reports route_drc.rpt] \
-    -drc_report_iter_step 10 -save_guide_updates -verbose 1
-check_antennas -report_file [file join $flow_reports route_antennas.rpt]
-flow_save 5_route.odb
 flow_step done

@@ -1,0 +1,20 @@
+# ============================================================================
+# droute.tcl
+# Detailed route of nav_slice
+# ============================================================================
+
+source [file join [file dirname [info script]] .. lib stage.tcl]
+
+set drt_end_iteration 64
+
+flow_read_kit {slow}
+read_db [file join $flow_build 5_1_grt.odb]
+flow_set_rc
+
+flow_step detailed_route
+detailed_route -droute_end_iter $drt_end_iteration \
+    -output_drc [file join $flow_reports route_drc.rpt] \
+    -drc_report_iter_step 10 -save_guide_updates -verbose 1
+check_antennas -report_file [file join $flow_reports route_antennas.rpt]
+flow_save 5_route.odb
+flow_step done

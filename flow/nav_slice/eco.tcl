@@ -1,0 +1,86 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed nav_slice
+# ============================================================================
+
+source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join [file dirname [info script]] .. lib reports.tcl]
+source [file join [file dirname [info script]] .. lib reports_clock.tcl]
+
+set setup_margin      3
+set hold_margin       6
+set drt_end_iteration 64
+
+flow_read_kit {slow fast}
+read_db [file join $flow_build 5_route.odb]
+flow_set_rc
+set_dont_use [get_lib_cells $synth_dont_use]
+set ::clock_tree_built 1
+flow_read_sdc $::env(FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+flow_step extraction
+set rules [file join $kit_platform rcx_patterns.rules]
+extract_parasitics -ext_model_file $rules
+flow_report_timing eco_before
+flow_report_hold eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every net whose pins change loses its wires, so that the incremental
+# global route gives it new guides and the detailed router wires it again.
+flow_step repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "FLOW eco: [dict size $touched] nets lose their wires"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $flow_reports eco_congestion.rpt]
+
+flow_step detailed_route
+detailed_route -droute_end_iter $drt_end_iteration \
+    -output_drc [file join $flow_reports eco_drc.rpt] -verbose 1
+check_antennas -report_file [file join $flow_reports eco_antennas.rpt]
+flow_save 5_3_eco.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+flow_step reports
+extract_parasitics -ext_model_file $rules
+flow_report_timing eco
+flow_report_hold eco
+flow_step done
