@@ -19,6 +19,23 @@ set ::clock_tree_built 1
 flow_read_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+
+# The delay buffers behind the clock gates took the gates' escaped names, and
+# OpenSTA's SPEF reader rejects the backslashes. They are renamed here.
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string match clkdly_* $name] && [string first "\\" $name] >= 0} {
+        $object rename [string map {"\\" ""} $name]
+        incr renamed
+    }
+}
+puts "FLOW eco: $renamed clock delay names without backslashes"
+
+# ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
