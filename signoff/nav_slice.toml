@@ -59,6 +59,11 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each scan chain ends in a DLLx1 lockup latch, open while clk is low, so that the next chain's first flop takes the bit half a period later"
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice's reset is synchronous and its clock gates take scan_en, so no slice logic reads test_mode; the port keeps the slice interface that the top drives"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

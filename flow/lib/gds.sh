@@ -42,8 +42,8 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz \
     -rd in_def="$def" \
     -rd in_files="${gds_files[*]}" \
     -rd seal_file="" \
-    -rd out_file="$out.new" \
+    -rd out_file="${out%.gds}.partial.gds" \
     -rd tech_file="$work/klayout.lyt" \
     -rd layer_map="" \
     -r "$FLOW_HOME/util/def2stream.py"
-mv "$out.new" "$out"
+mv "${out%.gds}.partial.gds" "$out"

@@ -16,5 +16,10 @@ detailed_route -droute_end_iter $drt_end_iteration \
     -output_drc [file join $flow_reports route_drc.rpt] \
     -drc_report_iter_step 10 -save_guide_updates -verbose 1
 check_antennas -report_file [file join $flow_reports route_antennas.rpt]
+
+# The M6 keep-out of the inner end only steered the router.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
 flow_save 5_route.odb
 flow_step done

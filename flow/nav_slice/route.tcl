@@ -21,6 +21,17 @@ flow_read_sdc $::env(FLOW_SDC)
 # Global route
 # ----------------------------------------------------------------------------
 
+# The top's vertical buses in the spine jog onto M7 over the slice's inner
+# end on M6, so the slice keeps M6 free there. Its M6 pins, on the die edge
+# outside the core, stay reachable from M5.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set keepout_width 20.0
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+    [expr {[$die xMax] - round($keepout_width * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+
 flow_step global_route
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 

@@ -31,11 +31,65 @@ proc write_with_note {written note {edit {}}} {
 # ----------------------------------------------------------------------------
 
 # Every occupied layer (M1 to M6) is blocked over the whole outline, so the
-# top crosses the slice on M7 and above only.
+# top crosses the slice on M7 and above, except over the inner end. A slice
+# routed with the M6 keep-out leaves M6 free there but for its supply straps
+# and pin stubs, and the top jogs onto M7 over it. There the abstract blocks
+# M6 only where the slice has metal, taken from a second abstract that
+# follows the shapes.
+set inner_end_width 20.0
+
+proc lef_layer_rects {text layer} {
+    set rects {}
+    set in_layer 0
+    foreach line [split [string range $text [string first "  OBS" $text] end] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+            set in_layer [expr {$name eq $layer}]
+        } elseif {$in_layer && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            lappend rects [list $x1 $y1 $x2 $y2]
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            break
+        }
+    }
+    return $rects
+}
+
 if {$view_kind eq "abstract"} {
     read_db $view_odb
     puts "FLOW view abstract from $view_stage"
     write_abstract_lef -bloat_occupied_layers $view_output.new
+    write_abstract_lef -bloat_factor 1 $view_output.shapes
+
+    set channel [open $view_output.new]
+    set blocked [read $channel]
+    close $channel
+    set channel [open $view_output.shapes]
+    set shapes [read $channel]
+    close $channel
+    file delete $view_output.shapes
+
+    set full [lef_layer_rects $blocked M6]
+    if {[llength $full] != 1} {
+        error "expected one M6 obstruction over the outline, found [llength $full]"
+    }
+    lassign [lindex $full 0] x1 y1 x2 y2
+    set band_start [expr {$x2 - $inner_end_width}]
+    set rects [list [list $x1 $y1 $band_start $y2]]
+    foreach rect [lef_layer_rects $shapes M6] {
+        if {[lindex $rect 2] > $band_start} {
+            lappend rects $rect
+        }
+    }
+    set body [join [lmap rect $rects {format "     RECT  %s %s %s %s ;" {*}$rect}] \n]
+    set old "    LAYER M6 ;\n     RECT  $x1 $y1 $x2 $y2 ;"
+    if {[string first $old $blocked] < 0} {
+        error "M6 obstruction not found in the abstract"
+    }
+    set blocked [string map [list $old "    LAYER M6 ;\n$body"] $blocked]
+    puts "FLOW view abstract: M6 open over the inner $inner_end_width um but for [expr {[llength $rects] - 1}] shapes"
+
+    set channel [open $view_output.new w]
+    puts -nonewline $channel $blocked
+    close $channel
     write_with_note $view_output.new "# nav_slice abstract from $view_stage"
     exit
 }
