@@ -1,6 +1,6 @@
 # =============================================================================
 # milvus_nav.mk
-# Synthesis, floorplan and placement of the top level
+# Physical flow of the top level, synthesis to GDS
 # =============================================================================
 
 TOP_FLOW        := flow/milvus_nav
@@ -12,6 +12,11 @@ TOP_SLICE_VIEWS := build/nav_slice/views
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
+
+TOP_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+TOP_KIT_GDS  := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_KIT_LYT  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 TOP_YOSYS    ?= yosys
 TOP_OPENROAD ?= openroad -no_init -no_splash -exit -threads 8
@@ -37,12 +42,15 @@ ifeq ($(TOP_SLICE_VIEW),auto)
 endif
 
 ifeq ($(TOP_SLICE_VIEW),real)
-  TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/nav_slice.lef
-  TOP_SLICE_LIB := $(TOP_SLICE_VIEWS)/nav_slice_slow.lib
+  TOP_SLICE_LEF      := $(TOP_SLICE_VIEWS)/nav_slice.lef
+  TOP_SLICE_LIB      := $(TOP_SLICE_VIEWS)/nav_slice_slow.lib
+  TOP_SLICE_LIB_FAST := $(TOP_SLICE_VIEWS)/nav_slice_fast.lib
 else
-  TOP_SLICE_LEF := $(TOP_STANDIN)/nav_slice.lef
-  TOP_SLICE_LIB := $(TOP_STANDIN)/nav_slice.lib
+  TOP_SLICE_LEF      := $(TOP_STANDIN)/nav_slice.lef
+  TOP_SLICE_LIB      := $(TOP_STANDIN)/nav_slice.lib
+  TOP_SLICE_LIB_FAST := $(TOP_STANDIN)/nav_slice.lib
 endif
+TOP_SLICE_GDS ?= build/nav_slice/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -67,9 +75,16 @@ TOP_FP_INPUTS    := $(TOP_OUT)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/p
                     $(TOP_FLOW)/setup.tcl flow/lib/kit.tcl
 TOP_PLACE_INPUTS := $(TOP_OUT)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/setup.tcl \
                     $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)
+TOP_CTS_INPUTS   := $(TOP_OUT)/3_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/setup.tcl \
+                    flow/lib/kit.tcl $(TOP_SDC_FILES)
+TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
+TOP_FINAL_INPUTS := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
+                    $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)
+TOP_GDS_INPUTS   := $(TOP_OUT)/6_final.def $(TOP_FLOW)/gds.py $(TOP_KIT_GDS) $(TOP_KIT_LYT)
 
 TOP_ENV := TMPDIR=/tmp TOP_OUT=$(TOP_OUT) TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_SDC) \
-           SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_VIEW=$(TOP_SLICE_VIEW)
+           SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+           SLICE_VIEW=$(TOP_SLICE_VIEW)
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # The stamp is rewritten only when the hash differs, and make sees the
@@ -91,13 +106,19 @@ define top_check_views
 endef
 
 .PHONY: milvus_nav milvus_nav-synth milvus_nav-floorplan milvus_nav-place \
-        milvus_nav-standin check-floorplan-milvus_nav check-floorplan top-force
+        milvus_nav-standin check-floorplan-milvus_nav check-floorplan top-force \
+        cts-milvus_nav route-milvus_nav final-milvus_nav gds-milvus_nav \
+        selftest-milvus_nav
 
-milvus_nav: milvus_nav-place
+milvus_nav: gds-milvus_nav
 milvus_nav-synth: $(TOP_OUT)/1_synth.v
 milvus_nav-floorplan: $(TOP_OUT)/2_floorplan.odb
 milvus_nav-place: $(TOP_OUT)/3_place.odb
 milvus_nav-standin: $(TOP_STANDIN)/nav_slice.lef
+cts-milvus_nav: $(TOP_OUT)/4_cts.odb
+route-milvus_nav: $(TOP_OUT)/5_route.odb
+final-milvus_nav: $(TOP_OUT)/6_final.odb
+gds-milvus_nav: $(TOP_OUT)/6_final.gds
 
 top-force:
 
@@ -202,6 +223,114 @@ $(TOP_OUT)/3_place.odb: $(TOP_STAMPS)/place.sha
 	    --out $(TOP_OUT)/reports/3_place.png > $(TOP_LOGS)/3_place_picture.log 2>&1
 	@head -3 $(TOP_OUT)/reports/place_timing.txt | tail -2
 	@cat $(TOP_OUT)/reports/place_channels.txt
+
+# -----------------------------------------------------------------------------
+# Clock trees and timing repair
+# -----------------------------------------------------------------------------
+
+# The stitched database comes from the scan flow (scan-milvus_nav).
+$(TOP_STAMPS)/cts.sha: top-force $(TOP_OUT)/3_scan.odb
+	$(call top_stamp,$(TOP_CTS_INPUTS) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST),$(TOP_SLICE_VIEW))
+
+$(TOP_OUT)/4_cts.odb: $(TOP_STAMPS)/cts.sha
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/4_cts.log; exit 1; }
+	@cat $(TOP_OUT)/reports/cts_slice_tree.txt
+	@sed -n '/^Corner /,/^tns min/p' $(TOP_OUT)/reports/cts_timing.txt
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/route.sha: top-force $(TOP_OUT)/4_cts.odb
+	$(call top_stamp,$(TOP_ROUTE_INPUTS) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST),$(TOP_SLICE_VIEW))
+
+$(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sha
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_LOGS)/5_route.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/5_route.log; exit 1; }
+	@cat $(TOP_OUT)/reports/route_summary.txt
+
+# -----------------------------------------------------------------------------
+# Fill, extraction and final views
+# -----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/final.sha: top-force $(TOP_OUT)/5_route.odb
+	$(call top_stamp,$(TOP_FINAL_INPUTS) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST),$(TOP_SLICE_VIEW))
+
+$(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef &: \
+        $(TOP_STAMPS)/final.sha
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_LOGS)/6_final.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/6_final.log; exit 1; }
+	$(TOP_PYTHON) $(TOP_FLOW)/picture.py --def $(TOP_OUT)/6_final.def --routing \
+	    $(foreach lef,$(TOP_KIT_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) \
+	    --out $(TOP_OUT)/reports/6_final.png > $(TOP_LOGS)/6_final_picture.log 2>&1
+	@sed -n '/^Corner /,/^tns min/p' $(TOP_OUT)/reports/final_timing.txt
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# The slice's own GDS is merged, so the stand-in views can give no GDS and a
+# missing slice GDS stops the target.
+$(TOP_STAMPS)/gds.sha: top-force $(TOP_OUT)/6_final.def
+	@if [ "$(TOP_SLICE_VIEW)" = standin ]; then \
+	    echo "milvus_nav: no GDS on the stand-in slice views"; exit 1; fi
+	@if [ ! -f $(TOP_SLICE_GDS) ]; then \
+	    echo "milvus_nav: slice GDS $(TOP_SLICE_GDS) missing; route the slice first"; exit 1; fi
+	$(call top_stamp,$(TOP_GDS_INPUTS) $(TOP_SLICE_LEF) $(TOP_SLICE_GDS),$(TOP_SLICE_VIEW))
+
+$(TOP_OUT)/6_final.gds: $(TOP_STAMPS)/gds.sha
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_PYTHON) $(TOP_FLOW)/gds.py --def $(TOP_OUT)/6_final.def --top milvus_nav \
+	    --tech $(TOP_KIT_LYT) $(foreach lef,$(TOP_KIT_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) \
+	    --block-gds $(TOP_SLICE_GDS) --cell-gds $(TOP_KIT_GDS) --allow-empty 'fake.*' \
+	    --out $@ > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(TOP_LOGS)/6_gds.log
+
+# -----------------------------------------------------------------------------
+# Bad cases
+# -----------------------------------------------------------------------------
+
+# The flow's own checks, each run once on an input that must make it fail: a
+# slice view without insertion delay, and a stream-out without the slice GDS.
+TOP_SELFTEST := $(TOP_OUT)/selftest
+
+selftest-milvus_nav:
+	@mkdir -p $(TOP_SELFTEST)
+	@test -f $(TOP_SLICE_LIB) || { echo "selftest: $(TOP_SLICE_LIB) missing"; exit 1; }
+	@grep -v max_clock_tree_path $(TOP_SLICE_LIB) > $(TOP_SELFTEST)/no_insertion.lib
+	@echo "source $(TOP_FLOW)/setup.tcl; puts [slice_insertion $(TOP_SELFTEST)/no_insertion.lib]" \
+	    > $(TOP_SELFTEST)/insertion.tcl
+	@if tclsh $(TOP_SELFTEST)/insertion.tcl > $(TOP_SELFTEST)/insertion.log 2>&1; then \
+	    echo "selftest: a view without insertion delay was accepted"; exit 1; fi
+	@grep -q 'no scalar max_clock_tree_path' $(TOP_SELFTEST)/insertion.log
+	@echo "selftest: view without insertion delay refused"
+	@rm -f $(TOP_SELFTEST)/missing.gds
+	@if $(TOP_PYTHON) $(TOP_FLOW)/gds.py --def $(TOP_SELFTEST)/no_insertion.lib --top milvus_nav \
+	    --tech $(TOP_KIT_LYT) $(foreach lef,$(TOP_KIT_LEFS),--lef $(lef)) \
+	    --block-gds $(TOP_SELFTEST)/missing.gds --cell-gds $(TOP_KIT_GDS) \
+	    --out $(TOP_SELFTEST)/bad.gds > $(TOP_SELFTEST)/gds.log 2>&1; then \
+	    echo "selftest: a stream-out without the slice GDS passed"; exit 1; fi
+	@grep -q 'missing.gds is missing' $(TOP_SELFTEST)/gds.log
+	@test ! -f $(TOP_SELFTEST)/bad.gds
+	@echo "selftest: stream-out without the slice GDS refused"
+	@printf '%s\n' 'VERSION 5.8 ;' 'DESIGN milvus_nav ;' 'UNITS DISTANCE MICRONS 1000 ;' \
+	    'DIEAREA ( 0 0 ) ( 400000 100000 ) ;' 'COMPONENTS 1 ;' \
+	    '- u_slice0 nav_slice + PLACED ( 10000 10000 ) N ;' 'END COMPONENTS' 'END DESIGN' \
+	    > $(TOP_SELFTEST)/one_slice.def
+	@$(TOP_PYTHON) -c 'import klayout.db as db; l = db.Layout(); l.create_cell("nav_slice"); \
+	    l.write("$(TOP_SELFTEST)/empty_slice.gds")'
+	@if $(TOP_PYTHON) $(TOP_FLOW)/gds.py --def $(TOP_SELFTEST)/one_slice.def --top milvus_nav \
+	    --tech $(TOP_KIT_LYT) $(foreach lef,$(TOP_KIT_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) \
+	    --block-gds $(TOP_SELFTEST)/empty_slice.gds --cell-gds $(TOP_KIT_GDS) \
+	    --out $(TOP_SELFTEST)/bad.gds > $(TOP_SELFTEST)/gds_empty.log 2>&1; then \
+	    echo "selftest: a stream-out with an empty slice passed"; exit 1; fi
+	@grep -q 'cell nav_slice has no layout' $(TOP_SELFTEST)/gds_empty.log
+	@test ! -f $(TOP_SELFTEST)/bad.gds
+	@echo "selftest: stream-out with an empty slice refused"
 
 # -----------------------------------------------------------------------------
 # Floorplan check

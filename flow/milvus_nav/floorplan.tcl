@@ -52,7 +52,7 @@ set margin_y [um [expr {$fp_margin - $fp_snap_margin}]]
 set spine    [um $fp_spine]
 set row_gap  [um $fp_row_gap]
 
-set left_x  [snap_down $margin $inset $site_w]
+set left_x  [expr {[snap_down $margin $inset $site_w] - $fp_array_shift_sites * $site_w}]
 set right_x [snap_down [expr {$left_x + $slice_w + $spine}] $inset $site_w]
 set die_w   [expr {$right_x + $slice_w + $margin}]
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # picture.py
-# Placement picture of milvus_nav from a DEF
+# Placement and routing pictures of milvus_nav from a DEF
 # =============================================================================
 
 import argparse
@@ -24,6 +24,16 @@ UNIT_COLOURS = {
 SLICE_COLOUR = 0x3050a0
 PIN_COLOUR   = 0xffffff
 M9_COLOUR    = 0x802020
+
+# Signal wires by layer, drawn with --routing
+WIRE_COLOURS = {
+    "M2": 0x4060ff,
+    "M3": 0x40c040,
+    "M4": 0xffa040,
+    "M5": 0xff40ff,
+    "M6": 0x40e0e0,
+    "M7": 0xffff60,
+}
 
 
 def unit_of(name):
@@ -54,6 +64,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2400)
+    parser.add_argument("--routing", action="store_true", help="draw the signal wires")
     args = parser.parse_args()
 
     options = db.LoadLayoutOptions()
@@ -65,6 +76,7 @@ def main():
     config.instance_property_name = 1
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE"
+    config.special_routing_suffix = ".SPECIAL"
     options.lefdef_config = config
 
     view = lay.LayoutView()
@@ -74,7 +86,8 @@ def main():
 
     # Drawing layers: slices, one per unit, bumps' top metal and pins
     drawn = {}
-    for index, key in enumerate(["slice", *UNIT_COLOURS, "m9", "pins"]):
+    wires = list(WIRE_COLOURS) if args.routing else []
+    for index, key in enumerate(["slice", *UNIT_COLOURS, "m9", "pins", *wires]):
         drawn[key] = layout.layer(db.LayerInfo(1000 + index, 0, f"draw_{key}"))
 
     # The reader leaves the macros empty, so outlines come from the LEF sizes.
@@ -100,14 +113,17 @@ def main():
 
     for info in layout.layer_infos():
         source = layout.find_layer(info)
-        if info.name == "M9":
+        if info.name in ("M9", "M9.SPECIAL"):
             top.shapes(drawn["m9"]).insert(top.shapes(source))
         elif info.name.endswith(".PIN"):
             top.shapes(drawn["pins"]).insert(top.shapes(source))
+        elif info.name in wires:
+            top.shapes(drawn[info.name]).insert(top.shapes(source))
 
     view.clear_layers()
-    colours = {"slice": SLICE_COLOUR, "m9": M9_COLOUR, "pins": PIN_COLOUR, **UNIT_COLOURS}
-    for key in ["m9", "slice", *UNIT_COLOURS, "pins"]:
+    colours = {"slice": SLICE_COLOUR, "m9": M9_COLOUR, "pins": PIN_COLOUR,
+               **UNIT_COLOURS, **WIRE_COLOURS}
+    for key in ["m9", "slice", *UNIT_COLOURS, *wires, "pins"]:
         info = layout.get_info(drawn[key])
         props = lay.LayerPropertiesNode()
         props.source = f"{info.layer}/{info.datatype}@1"

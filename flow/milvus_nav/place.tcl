@@ -199,7 +199,9 @@ write_def $out_dir/3_place.def
 # A few rip-up rounds are enough for an estimate, and the guides are not kept.
 if {$place_congestion_rounds > 0} {
     set_routing_layers -signal $route_estimate_layers -clock $route_clock_layers
-    set_global_routing_layer_adjustment $route_signal_layers 0.25
+    foreach {layers adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
     set_global_routing_layer_adjustment $route_estimate_closed 1.0
     global_route -allow_congestion -congestion_iterations $place_congestion_rounds \
         -congestion_report_file $report_dir/place_congestion.rpt -verbose

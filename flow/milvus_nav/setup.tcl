@@ -47,6 +47,12 @@ set fp_core_inset    1.08
 set fp_snap_margin   0.2
 set fp_slice_halo    0.5
 
+# The slice array sits two sites west of the margin. Flush with it, the west
+# column's pin centres fell 12 nm past a line of the global router's 0.57 um
+# grid, into the cell that the slice edge cuts, and global route overflowed
+# about three times as much.
+set fp_array_shift_sites 2
+
 # Port groups and the die edge that carries them, centred on the spine
 set fp_port_band 40.0
 set fp_bottom_ports {
@@ -107,6 +113,46 @@ set place_tie_spacing       2.0
 set place_congestion_rounds 3
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size     24
+set cts_cluster_diameter 40
+set cts_wire_layer       M5
+
+# Slice tree: root, two branches, four row taps, one leaf a slice
+set slice_tree_root      BUFx16f_ASAP7_75t_L
+set slice_tree_branch    BUFx16f_ASAP7_75t_L
+set slice_tree_tap       BUFx12f_ASAP7_75t_L
+set slice_tree_leaf      BUFx24_ASAP7_75t_L
+set slice_tree_delay     BUFx4_ASAP7_75t_L
+set slice_tree_leaf_gap  2.0
+set slice_tree_skew_max  20.0
+set slice_tree_tolerance 5.0
+
+# Hold is repaired to a margin of zero. With the register tree's skew, a
+# 10 ps margin took 7,191 buffers, a third of the cells, and the global
+# route then overflowed.
+set repair_setup_margin  5
+set repair_hold_margin   0
+set repair_hold_buffers  25
+
+# ----------------------------------------------------------------------------
+# Routing and final stage
+# ----------------------------------------------------------------------------
+
+# M2 keeps the platform's reserve for pin access. The spine's vertical
+# layers and M6, which reaches M7 over the slices' inner ends, keep none.
+set route_adjustments {M2 0.25 M3-M4 0.10 M5-M7 0.0}
+set route_rounds      30
+set route_drc_rounds  64
+set route_filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                          DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
+                          DECAPx10_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
@@ -130,6 +176,53 @@ proc read_timing_views {} {
         read_liberty $lib
     }
     read_liberty $::env(SLICE_LIB)
+}
+
+# Slow and fast corners in one session, each with the slice view of its own
+# corner, for clock tree balancing and repair.
+proc read_corner_views {} {
+    global synth_vt
+
+    source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [kit_cell_libs $corner $synth_vt] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_liberty -corner slow $::env(SLICE_LIB)
+    read_liberty -corner fast $::env(SLICE_LIB_FAST)
+}
+
+# Each corner's insertion is read from the clk pin's min_clock_tree_path and
+# max_clock_tree_path arcs in that corner's view.
+proc slice_insertion {lib_file} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)\s*\{} $text found]} {
+        error "$lib_file: no pin clk"
+    }
+    set body [string range $text [lindex $found 1] end]
+    if {[regexp -indices {\n\s*pin\s*\(} $body next]} {
+        set body [string range $body 0 [lindex $next 0]]
+    }
+    set arcs [split [regsub -all {timing\s*\(\s*\)} $body "\x01"] "\x01"]
+    set result {}
+    foreach kind {min max} {
+        set found {}
+        foreach arc $arcs {
+            if {[regexp "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;" $arc]} {
+                set found $arc
+            }
+        }
+        set values [regexp -all -inline {values\s*\(\s*"\s*([-0-9.eE+]+)\s*"\s*\)} $found]
+        if {[llength $values] != 4} {
+            error "$lib_file: clk has no scalar ${kind}_clock_tree_path for rise and fall"
+        }
+        lappend result $kind [tcl::mathfunc::$kind [lindex $values 1] [lindex $values 3]]
+    }
+    return $result
 }
 
 # M8 and M9 carry no resistance in the platform, which stops drop analysis.

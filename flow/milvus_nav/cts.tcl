@@ -1,0 +1,324 @@
+# ============================================================================
+# cts.tcl
+# Clock trees and timing repair of milvus_nav
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set out_dir    $::env(TOP_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+set_thread_count $thread_count
+read_db $out_dir/3_scan.odb
+read_corner_views
+set_parasitics
+read_sdc $::env(TOP_SDC)
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set_dont_use [get_lib_cells $synth_dont_use]
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+# The platform estimates clock wires on its worst layer. The trees run on
+# M4 to M7, for which M5 stands.
+set_wire_rc -clock -layer $cts_wire_layer
+
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Slice insertion delay
+# ----------------------------------------------------------------------------
+
+set insertion(slow) [slice_insertion $::env(SLICE_LIB)]
+set insertion(fast) [slice_insertion $::env(SLICE_LIB_FAST)]
+puts [format "Slice insertion (ps): slow %s, fast %s" $insertion(slow) $insertion(fast)]
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# The slices' clock pins are taken off clk while the tree builder runs, so
+# that it builds the register tree alone. The slices get a tree of their own
+# below.
+set slices [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    $inst getName
+}]]
+set clock_net [[$block findBTerm clk] getNet]
+foreach name $slices {
+    [[$block findInst $name] findITerm clk] disconnect
+}
+
+# The builder's dummy loads are left out: with both corners loaded it finds
+# no layout for its chosen cell (CTS-0118).
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -dont_use_dummy_load -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Slice tree
+# ----------------------------------------------------------------------------
+
+# An H-tree in the spine: the port feeds a root midway between the rows'
+# clock pins, the root two branches, each branch two row taps, and each row
+# tap one leaf beside each of its row's two slice pins. Every stage is
+# placed midway between the stages that it feeds, so the wires of each
+# level have equal lengths.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc connect_term {inst term net} {
+    [$inst findITerm $term] connect $net
+}
+
+set spine_x [expr {([[[$block findInst [lindex $slices 0]] getBBox] xMax] +
+                    [[[$block findInst [lindex $slices $fp_rows]] getBBox] xMin]) / 2}]
+
+set tap_y {}
+for {set row 0} {$row < $fp_rows} {incr row} {
+    set left  [[$block findInst [lindex $slices $row]] findITerm clk]
+    set right [[$block findInst [lindex $slices [expr {$row + $fp_rows}]]] findITerm clk]
+    lappend tap_y [expr {([lindex [pin_centre $left] 1] + [lindex [pin_centre $right] 1]) / 2}]
+}
+set branch_y [list [expr {([lindex $tap_y 0] + [lindex $tap_y 1]) / 2}] \
+                   [expr {([lindex $tap_y 2] + [lindex $tap_y 3]) / 2}]]
+set root_y [expr {([lindex $branch_y 0] + [lindex $branch_y 1]) / 2}]
+
+set root [new_buffer slice_clk_root $slice_tree_root $spine_x $root_y]
+connect_term $root A $clock_net
+set root_net [odb::dbNet_create $block slice_clk_root]
+connect_term $root Y $root_net
+set tree_insts [list $root]
+set tree_nets  [list $root_net]
+
+for {set branch 0} {$branch < 2} {incr branch} {
+    set inst [new_buffer slice_clk_branch$branch $slice_tree_branch $spine_x [lindex $branch_y $branch]]
+    connect_term $inst A $root_net
+    set branch_net [odb::dbNet_create $block slice_clk_branch$branch]
+    connect_term $inst Y $branch_net
+    lappend tree_insts $inst
+    lappend tree_nets $branch_net
+
+    foreach row [list [expr {2 * $branch}] [expr {2 * $branch + 1}]] {
+        set tap [new_buffer slice_clk_row$row $slice_tree_tap $spine_x [lindex $tap_y $row]]
+        connect_term $tap A $branch_net
+        set tap_net [odb::dbNet_create $block slice_clk_row$row]
+        connect_term $tap Y $tap_net
+        lappend tree_insts $tap
+        lappend tree_nets $tap_net
+
+        foreach name [list [lindex $slices $row] [lindex $slices [expr {$row + $fp_rows}]]] {
+            set pin [[$block findInst $name] findITerm clk]
+            lassign [pin_centre $pin] pin_x pin_y
+            set side [expr {$pin_x < $spine_x ? 1 : -1}]
+            set leaf_x [expr {$pin_x + $side * [um $slice_tree_leaf_gap]}]
+            set leaf [new_buffer slice_clk_leaf_$name $slice_tree_leaf $leaf_x $pin_y]
+            connect_term $leaf A $tap_net
+            set leaf_net [odb::dbNet_create $block slice_clk_$name]
+            connect_term $leaf Y $leaf_net
+            $pin connect $leaf_net
+            lappend tree_insts $leaf
+            lappend tree_nets $leaf_net
+        }
+    }
+}
+foreach net $tree_nets {
+    $net setSigType CLOCK
+}
+
+# Legalize the new cells, then fix them so that no later step moves them.
+detailed_placement
+foreach inst $tree_insts {
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Balance against the slices
+# ----------------------------------------------------------------------------
+
+# The slices' registers see the tree's latency to their clock pin plus the
+# view's insertion. The register tree's mean latency is brought to within
+# the tolerance of theirs at the slow corner by delay buffers at the head of
+# whichever tree is early.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc slice_latency {} {
+    global slices insertion
+    set sum 0.0
+    foreach name $slices {
+        set sum [expr {$sum + [get_property [get_pins $name/clk] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $slices] + [dict get $insertion(slow) max]}]
+}
+
+proc register_latency {} {
+    return [mean_clock_arrival clk slow]
+}
+
+# Delay buffers go in front of the head of the early tree, one at a time,
+# until the gap changes sign or falls within the tolerance.
+proc insert_delay {head_pins name} {
+    global slice_tree_delay spine_x block
+    set net [get_nets -of_objects [lindex [get_pins $head_pins] 0]]
+    lassign [pin_centre [$block findBTerm clk]] port_x port_y
+    set buffer [insert_buffer -buffer_cell $slice_tree_delay -net [get_full_name $net] \
+        -load_pins [get_pins $head_pins] \
+        -location [list [ord::dbu_to_microns $spine_x] [ord::dbu_to_microns [expr {$port_y + [um 2.0]}]]] \
+        -buffer_name $name -net_name ${name}_net]
+    return [get_full_name $buffer]
+}
+
+set slice_head [list slice_clk_root/A]
+set register_head {}
+foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getInst] getName] ne "slice_clk_root"} {
+        lappend register_head "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+
+set delay_count 0
+set gap [expr {[slice_latency] - [register_latency]}]
+puts [format "Balance: slices minus registers %+.1f ps" $gap]
+while {abs($gap) > $slice_tree_tolerance && $delay_count < 60} {
+    set name slice_clk_delay$delay_count
+    if {$gap > 0} {
+        set buffer [insert_delay $register_head $name]
+        set register_head [list $buffer/A]
+    } else {
+        set buffer [insert_delay $slice_head $name]
+        set slice_head [list $buffer/A]
+    }
+    lappend tree_insts [$block findInst $buffer]
+    incr delay_count
+    estimate_parasitics -placement
+    set last $gap
+    set gap [expr {[slice_latency] - [register_latency]}]
+    puts [format "Balance: %d delay buffers, slices minus registers %+.1f ps" $delay_count $gap]
+    if {$gap * $last < 0} {
+        if {abs($last) < abs($gap)} {
+            remove_buffers [get_cells $buffer]
+            set tree_insts [lrange $tree_insts 0 end-1]
+            incr delay_count -1
+            estimate_parasitics -placement
+            set gap [expr {[slice_latency] - [register_latency]}]
+            puts [format "Balance: last buffer taken out, %+.1f ps" $gap]
+        }
+        break
+    }
+}
+if {$delay_count >= 60} {
+    error [format "clock balance did not converge, %.1f ps apart" $gap]
+}
+detailed_placement
+foreach inst $tree_insts {
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $tree_insts {get_cells [$inst getName]}]
+set_dont_touch [lmap net $tree_nets {get_nets [$net getName]}]
+write_db $out_dir/4_1_tree.odb
+
+# ----------------------------------------------------------------------------
+# Timing repair with the built trees
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival once the
+# trees are built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+sta::redirect_file_begin $report_dir/cts_before_repair.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+sta::redirect_file_end
+
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+
+# scan_en is released for hold repair so that the shift paths, which the
+# functional constraints hold off, are repaired too.
+set static_ports [get_ports scan_en]
+unset_case_analysis $static_ports
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0 \
+    -max_buffer_percent $repair_hold_buffers
+set_case_analysis 0 $static_ports
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $out_dir/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+sta::redirect_file_begin $report_dir/cts_timing.txt
+puts "Slice views: $::env(SLICE_VIEW)"
+foreach corner {slow fast} {
+    puts "Corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+# Slice tree: latency at each slice pin and each row's spread
+set table [open $report_dir/cts_slice_tree.txt w]
+puts $table [format "%-20s %12s %12s" pin slow_max_ps slow_min_ps]
+set row_latency {}
+for {set row 0} {$row < $fp_rows} {incr row} {
+    set values {}
+    foreach name [list [lindex $slices $row] [lindex $slices [expr {$row + $fp_rows}]]] {
+        set late  [get_property [get_pins $name/clk] arrival_max_rise]
+        set early [get_property [get_pins $name/clk] arrival_min_rise]
+        puts $table [format "%-20s %12.1f %12.1f" $name/clk $late $early]
+        lappend values $late
+    }
+    lappend row_latency [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+set spread [expr {[tcl::mathfunc::max {*}$row_latency] - [tcl::mathfunc::min {*}$row_latency]}]
+puts $table [format "%-20s %12.1f" row_tap_spread $spread]
+puts $table [format "%-20s %12.1f" slice_insertion [dict get $insertion(slow) max]]
+puts $table [format "%-20s %12.1f" slice_latency [slice_latency]]
+puts $table [format "%-20s %12.1f" register_mean [register_latency]]
+puts $table [format "%-20s %12d" delay_buffers $delay_count]
+close $table
+
+sta::redirect_file_begin $report_dir/cts_clock.txt
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+sta::redirect_file_end
+sta::redirect_file_begin $report_dir/cts_area.txt
+report_design_area
+sta::redirect_file_end
+
+if {$spread > $slice_tree_skew_max} {
+    error [format "row taps %.1f ps apart, above %.1f ps" $spread $slice_tree_skew_max]
+}

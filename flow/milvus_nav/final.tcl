@@ -1,0 +1,84 @@
+# ============================================================================
+# final.tcl
+# Fill, extraction and final views of milvus_nav
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set out_dir    $::env(TOP_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+set_thread_count $thread_count
+read_db $out_dir/5_route.odb
+read_corner_views
+set_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $route_filler_masters
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/6_final.spef
+}
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+write_db  $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+
+# Physical-only cells have no timing view and stay out of the netlist.
+set physical {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+        lappend physical $master
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical] $out_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+sta::redirect_file_begin $report_dir/final_timing.txt
+puts "Slice views: $::env(SLICE_VIEW)"
+foreach corner {slow fast} {
+    puts "Corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+sta::redirect_file_begin $report_dir/final_clock.txt
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+sta::redirect_file_end
+
+sta::redirect_file_begin $report_dir/final_area.txt
+report_design_area
+sta::redirect_file_end

@@ -1,0 +1,112 @@
+# ============================================================================
+# route.tcl
+# Global and detailed routing of milvus_nav
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set out_dir    $::env(TOP_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+set_thread_count $thread_count
+read_db $out_dir/4_cts.odb
+read_corner_views
+set_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The global router closes the top routing layer over a block whose
+# obstructions reach the layer below, which would close M7 over the slices.
+# M8 is therefore named as the top layer with no capacity: M7 stays open
+# over the slices and no guide can use M8.
+set_routing_layers -signal $route_estimate_layers -clock $route_clock_layers
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set_global_routing_layer_adjustment $route_estimate_closed 1.0
+
+# Without -allow_congestion the router stops with an error on overflow, so
+# detailed routing never starts on a congested route.
+global_route -guide_file $out_dir/route.guide \
+    -congestion_iterations $route_rounds \
+    -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+set closed_level [[[ord::get_db_tech] findLayer $route_estimate_closed] getRoutingLevel]
+set closed_nets 0
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] >= $closed_level} {
+            incr closed_nets
+            break
+        }
+    }
+}
+if {$closed_nets > 0} {
+    error "$closed_nets nets have guides on $route_estimate_closed"
+}
+
+estimate_parasitics -global_routing
+sta::redirect_file_begin $report_dir/route_global_timing.txt
+foreach corner {slow fast} {
+    puts "Corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+sta::redirect_file_end
+
+write_db $out_dir/5_1_global_route.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The detailed router takes its layers from set_routing_layers. M8 is
+# taken out again, so that no repair can reach it.
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+detailed_route -output_drc $report_dir/route_drc.rpt \
+    -output_maze $out_dir/route_maze.log \
+    -droute_end_iter $route_drc_rounds -verbose 1
+
+write_db $out_dir/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Every violation in the report starts with its type on a line of its own.
+set violations 0
+set channel [open $report_dir/route_drc.rpt]
+while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+}
+close $channel
+
+check_antennas -report_file $report_dir/route_antennas.txt
+
+set unrouted 0
+foreach net [$block getNets] {
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getSigType] ni {POWER GROUND} && $terms > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set table [open $report_dir/route_summary.txt w]
+puts $table [format "%-24s %d" drc_violations $violations]
+puts $table [format "%-24s %d" unrouted_nets $unrouted]
+close $table
+
+if {$violations > 0} {
+    error "$violations routing violations remain, see $report_dir/route_drc.rpt"
+}
