@@ -75,7 +75,8 @@ SLICE_OPENROAD_VERSION = $(shell openroad -version 2>/dev/null)
 
 .PHONY: synth-nav_slice trial-nav_slice floorplan-nav_slice place-nav_slice \
         picture-nav_slice views-nav_slice check-floorplan-nav_slice clean-nav_slice slice-force \
-        cts-nav_slice route-nav_slice eco-nav_slice final-nav_slice gds-nav_slice
+        cts-nav_slice route-nav_slice eco-nav_slice final-nav_slice gds-nav_slice \
+        picture-final-nav_slice
 
 synth-nav_slice:     $(SLICE_OUT)/1_synth.v
 trial-nav_slice:     $(SLICE_TRIAL)/trial_lanes.txt
@@ -251,6 +252,13 @@ $(SLICE_OUT)/6_final.odb $(SLICE_OUT)/6_final.def $(SLICE_OUT)/6_final.v $(SLICE
 	    || { tail -20 $(SLICE_LOGS)/6_final.log; exit 1; }
 	@head -4 $(SLICE_OUT)/reports/final_timing.rpt
 	@head -4 $(SLICE_OUT)/reports/final_hold.rpt
+
+picture-final-nav_slice: $(SLICE_OUT)/reports/final.png
+
+$(SLICE_OUT)/reports/final.png: $(SLICE_OUT)/6_final.odb flow/lib/picture.tcl flow/lib/picture_views.tcl
+	FLOW_ODB=$< FLOW_PICTURE=$(basename $@) FLOW_PICTURE_GROUPS="$(SLICE_PICTURE_GROUPS)" FLOW_PICTURE_ROUTING=1 \
+	    $(SLICE_XVFB) $(SLICE_OPENROAD) flow/lib/picture.tcl > $(SLICE_LOGS)/6_final_picture.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/6_final_picture.log; exit 1; }
 
 SLICE_GDS_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(foreach m,fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)

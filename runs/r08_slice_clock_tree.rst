@@ -32,19 +32,17 @@ does::
     FLOW clock: round 2, ungated median 316.8 ps, 28 gated branches delayed
     FLOW clock: round 3, ungated median 316.8 ps, 0 gated branches delayed
 
-=========================================  ==========  ==========  ==========
-Figure (SS unless marked)                  macros on   own macro   gated
-                                           leaves      buffers     branches
-                                                                   delayed
-=========================================  ==========  ==========  ==========
-register arrivals, min to max (ps)         281.5-382.1 281.3-339.0 305.4-340.5
-spread, all sinks (ps)                     100.6       57.7        35.1
-spread at FF (ps)                          --          --          36.8
-setup WNS after repair (ps)                +5.9        -2.4        -2.4
-hold WNS after repair, FF (ps)             +6.7        +6.7        +7.9
-hold buffers                               3,537       4,494       4,120
-utilization                                55.1%       55.0%       54.9%
-=========================================  ==========  ==========  ==========
+==================================  ==================  ==================  ========================
+Figure (SS unless marked)           macros on leaves    own macro buffers   gated branches delayed
+==================================  ==================  ==================  ========================
+register arrivals (ps)              281.5-382.1         281.3-339.0         305.4-340.5
+spread, all sinks (ps)              100.6               57.7                35.1
+spread at FF (ps)                   --                  --                  36.8
+setup WNS after repair (ps)         +5.9                -2.4                -2.4
+hold WNS after repair, FF (ps)      +6.7                +6.7                +7.9
+hold buffers                        3,537               4,494               4,120
+utilization                         55.1%               55.0%               54.9%
+==================================  ==================  ==================  ========================
 
 The remaining setup miss is the enable of ``u_ingress.g_entry[7]``'s clock
 gate (-2.4 ps), whose check is against the gate's own clock pin, 150 ps

@@ -45,3 +45,12 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 save_image -resolution $resolution $::env(FLOW_PICTURE)_grid.png
+
+# Signal routing, when the database is routed
+if {[info exists ::env(FLOW_PICTURE_ROUTING)] && $::env(FLOW_PICTURE_ROUTING)} {
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    save_image -resolution $resolution $::env(FLOW_PICTURE)_routing.png
+}
