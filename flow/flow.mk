@@ -50,9 +50,11 @@ SLICE_ROUTE_INPUTS := $(SLICE_OUT)/4_cts.odb $(SLICE_FLOW)/route.tcl flow/lib/re
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
 SLICE_DROUTE_INPUTS := $(SLICE_OUT)/5_1_grt.odb $(SLICE_FLOW)/droute.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL)
-SLICE_ECO_INPUTS   := $(SLICE_OUT)/5_route.odb $(SLICE_FLOW)/eco.tcl flow/lib/reports_clock.tcl \
+SLICE_ECO_INPUTS   := $(SLICE_OUT)/5_route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/extract.tcl \
+                      flow/lib/names.tcl flow/lib/reports_clock.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
-SLICE_FINAL_INPUTS := $(SLICE_OUT)/5_3_eco.odb $(SLICE_FLOW)/final.tcl flow/lib/reports_clock.tcl \
+SLICE_FINAL_INPUTS := $(SLICE_OUT)/5_3_eco.odb $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/extract.tcl \
+                      flow/lib/names.tcl flow/lib/reports_clock.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
 
 # A second make of the same stage, started beside a running one, fails at

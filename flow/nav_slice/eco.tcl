@@ -6,12 +6,19 @@
 source [file join [file dirname [info script]] .. lib stage.tcl]
 source [file join [file dirname [info script]] .. lib reports.tcl]
 source [file join [file dirname [info script]] .. lib reports_clock.tcl]
+source [file join [file dirname [info script]] .. lib names.tcl]
 
 set setup_margin      3
 set hold_margin       6
 set drt_end_iteration 64
 
 set eco_repair 1
+
+file mkdir [file join $flow_build logs]
+exec env EXTRACT_ODB=[file join $flow_build 5_route.odb] \
+    EXTRACT_SPEF=[file join $flow_build 5_3_eco_before.spef] \
+    openroad -no_init -no_splash -exit -threads 8 [file join [file dirname [info script]] extract.tcl] \
+    > [file join $flow_build logs 5_3_eco_extract.log] 2>@1
 
 flow_read_kit {slow fast}
 read_db [file join $flow_build 5_route.odb]
@@ -20,22 +27,7 @@ set_dont_use [get_lib_cells $synth_dont_use]
 set ::clock_tree_built 1
 flow_read_sdc $::env(FLOW_SDC)
 
-# ----------------------------------------------------------------------------
-# Names
-# ----------------------------------------------------------------------------
-
-# The delay buffers behind the clock gates took the gates' escaped names, and
-# OpenSTA's SPEF reader rejects the backslashes. They are renamed here.
-set block [ord::get_db_block]
-set renamed 0
-foreach object [concat [$block getInsts] [$block getNets]] {
-    set name [$object getName]
-    if {[string match clkdly_* $name] && [string first "\\" $name] >= 0} {
-        $object rename [string map {"\\" ""} $name]
-        incr renamed
-    }
-}
-puts "FLOW eco: $renamed clock delay names without backslashes"
+puts "FLOW eco: [flow_plain_clock_names] clock delay names without backslashes"
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
@@ -43,13 +35,10 @@ puts "FLOW eco: $renamed clock delay names without backslashes"
 
 # With both corners loaded, extract_parasitics annotated the slow corner with
 # a clock 120 ps faster than the extracted SPEF gives, and a repair on those
-# figures touched 2,489 nets. The SPEF is therefore written and read back for
-# each corner.
+# figures touched 2,489 nets. It also drops the router's patches. The SPEF is
+# therefore written by a session of its own and read for each corner.
 flow_step extraction
-set rules [file join $kit_platform rcx_patterns.rules]
-set spef  [file join $flow_build 5_3_eco_before.spef]
-extract_parasitics -ext_model_file $rules
-write_spef $spef
+set spef [file join $flow_build 5_3_eco_before.spef]
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
@@ -70,6 +59,20 @@ if {$eco_repair} {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     global_route -start_incremental
+
+    # The test enables and the BIST select are constant in the functional
+    # mode, so repair would leave their nets unbuffered; sign-off found the
+    # BIST select at 2.4 ns of slew in the capture mode. Their case analysis
+    # is lifted while the design is repaired.
+    foreach port $test_enable_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    unset_case_analysis [get_pins -of_objects [get_nets bist_busy] -filter "direction == output"]
+    repair_design
+    flow_read_sdc $::env(FLOW_SDC)
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
     detailed_placement
@@ -110,8 +113,10 @@ flow_save 5_3_eco.odb
 # ----------------------------------------------------------------------------
 
 flow_step reports
-extract_parasitics -ext_model_file $rules
-write_spef $spef
+set spef [file join $flow_build 5_3_eco.spef]
+exec env EXTRACT_ODB=[file join $flow_build 5_3_eco.odb] EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads 8 [file join [file dirname [info script]] extract.tcl] \
+    > [file join $flow_build logs 5_3_eco_extract_after.log] 2>@1
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }

@@ -12,6 +12,7 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 flow_read_kit {slow fast}
 read_db [file join $flow_build 5_3_eco.odb]
 flow_set_rc
+file mkdir [file join $flow_build logs]
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -28,11 +29,15 @@ flow_save 6_final.odb
 # Views of the routed block
 # ----------------------------------------------------------------------------
 
-flow_step extraction
-extract_parasitics -ext_model_file [file join $kit_platform rcx_patterns.rules]
-write_spef [file join $flow_build 6_final.spef]
+# The DEF and the netlist are written ahead of extraction, which drops the
+# router's patches, and the SPEF comes from a session of its own.
+flow_step views
 write_def [file join $flow_build 6_final.def]
 write_verilog [file join $flow_build 6_final.v]
+exec env EXTRACT_ODB=[file join $flow_build 6_final.odb] \
+    EXTRACT_SPEF=[file join $flow_build 6_final.spef] \
+    openroad -no_init -no_splash -exit -threads 8 [file join [file dirname [info script]] extract.tcl] \
+    > [file join $flow_build logs 6_final_extract.log] 2>@1
 
 # ----------------------------------------------------------------------------
 # Reports on extracted parasitics
