@@ -23,7 +23,7 @@ R7    bench, coverage and mutants             RTL         --        --          
 R8    slice clock tree                        CTS         -2.4      -2.4        +7.9        --      --     8,722          r08_slice_clock_tree
 R9    slice routed, first pass                final       -72.7     -1,006.6    -14.1       5       0      8,768          r09_slice_route
 R10   top routability and tree, trial views   CTS / DRT   -11.2     -29.8       -6.8        0       27     (trial)        r10_top_trial_route
-R11   slice sign-off, first full run          sign-off    --        --          --          --      --     --             r11_slice_signoff
+R11   slice sign-off, first full run          sign-off    -1,012.6  --          -14.1       --      --     8,768          r11_slice_signoff
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
