@@ -147,8 +147,9 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - major
      - An equal-length tree from a root at mid-spine, with the row taps
        within 20 ps (11.3, 12.3).
-     - Skew script on flat timing. Not yet run, and clock tree synthesis has
-       not been run on either level.
+     - Skew script on flat timing (``make check-skew``), not yet run on a
+       routed top. On trial views of the slice the top's tree put the eight
+       slice clock pins within 0.2 ps of each other at SS (R10).
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -156,8 +157,9 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - major
      - The workload marks its peak phase, and power and IR are computed over
        it (12.4).
-     - ``workload`` prints the peak window. Sign-off power and IR over it
-       have not yet been run.
+     - ``workload`` prints the peak window, and sign-off power and IR of the
+       slice were computed over it, 7,377 to 15,580 ns (R11). The top's
+       power and IR with its bumps as sources have not yet been run.
    * - C1
      - ``trst_n`` asserted with ``tck`` stopped left a synchronously reset TAP
        in Shift-DR with the start register at 1.
@@ -215,10 +217,8 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
-checks come from the flow's runs. The scan shift simulation on the final
-netlist, clock tree synthesis and the skew script on flat timing, sign-off
-timing of ``tdo`` and sign-off power and IR with the peak window have not yet
-been run, so DR-07, DR-10, DR-14 and DR-15 stay open until they have. Hold
-buffering at the macro inputs at the fast corner may approach the 8% area
-budget. It has not been looked at, because only the slow corner was loaded in
-R3.
+checks come from the flow's runs. The routed top, the scan shift simulation
+on its final netlist, the skew script on flat timing and sign-off timing of
+``tdo`` have not yet been run, so DR-07, DR-10, DR-14 and DR-15 stay open
+until they have. In the routed slice, hold buffers take 3.87% of the cell
+area (R9).

@@ -890,7 +890,12 @@ Height                         10 + 4 x 74.0 + 3 x 8 + 10            338.9
 =============================  ====================================  ===========
 
 In R6 the channels as built were a spine of 9.99 um, row channels of 7.81 um
-and margins of 9.78 to 10.00 um, all within the 10 um limit. The top's logic is placed in the spine, in the row channels next to it
+and margins of 9.78 to 10.00 um, all within the 10 um limit. From R10 the
+slice array stands two sites (0.108 um) further west, so that the west
+column's pins do not fall just across a line of the global router's grid:
+the die is 617.7 um wide and the west margin 9.88 um. Each slice keeps M6
+free over its inner 20 um but for its straps and pin stubs, so that the
+spine's vertical buses can jog onto M7 over the slices' inner ends. The top's logic is placed in the spine, in the row channels next to it
 and in the bottom and top margins. The link ports and ``clk`` are on the
 bottom edge and APB, TAP, test, ``rst_n``, ``pclk`` and ``presetn`` on the top
 edge, each group within a 40 um band centred on the spine. The top routes
@@ -956,8 +961,15 @@ the clock pins of the row's two slices. The row taps are held within 20 ps of
 each other, since up to 80 ps of the 100 ps hierarchy budget is spent inside a
 slice. The top balances its own flops against each slice's insertion delay as
 the slice's timing view states it. ``pclk`` and ``tck`` have small trees of
-their own at the top edge. This is the plan for clock tree synthesis, which
-has not been run on either level yet.
+their own at the top edge.
+
+Inside the slice, the tree builder's tree is changed in two ways. Each macro
+has a clock buffer of its own, fed one level above the nearest leaf, because
+a macro clock pin loads as much as a whole leaf. A buffer is added behind
+each clock gate whose registers arrive more than 8 ps ahead of the ungated
+registers' median, because the tree builder clocks the gates from a shallow
+tree of their own. The routed slice's register arrivals span 52.7 ps at SS
+(R9).
 
 11.4 Power grid
 ---------------
