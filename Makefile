@@ -14,7 +14,7 @@ CI_OUT  := build/ci
 -include flow/checks/checks.mk
 -include tests/final/final.mk
 
-.PHONY: ci lock model-test function function-nav_slice function-milvus_nav \
+.PHONY: ci ci-steps lock model-test function function-nav_slice function-milvus_nav \
         mutants mutants-nav_slice mutants-milvus_nav coverage \
         early early-nav_slice early-milvus_nav
 
@@ -23,8 +23,12 @@ CI_OUT  := build/ci
 # -----------------------------------------------------------------------------
 
 # CI places the slice but doesn't route it, so its views come from placement.
-ci: SLICE_VIEW_STAGE = place
-ci: lock model-test reset-sim function mutants coverage place-nav_slice views-nav_slice early check-floorplan
+# The stage is given on make's command line, because a target's own variable
+# does not reach the prerequisite lists, which make expands as it reads them.
+ci:
+	$(MAKE) --no-print-directory ci-steps SLICE_VIEW_STAGE=place
+
+ci-steps: lock model-test reset-sim function mutants coverage place-nav_slice views-nav_slice early check-floorplan
 
 lock:
 	$(SIGNOFF) lock
