@@ -79,14 +79,22 @@ overflowed by 327, so the margin is 0 for now. Detailed routing went from
 three) and ended with the trial, 70% through its fifth round at 27
 violations, so there is no routed top.
 
+The step that delays early gated branches in the slice (R8) was then added
+to the top's tree and run once on the same trial views: 49 buffers in four
+rounds behind the gates, against an ungated median of 457.7 ps at SS. Hold
+repair then took 3,915 buffers instead of 4,190, setup was +5.6 ps at SS and
+hold -6.8 ps at FF (TNS -67.5 ps), and the slice pins stayed within 0.2 ps.
+The register tree is still deep (up to 525 ps at SS), because the top's
+registers lie spread along the thin channels.
+
 4. What is still open
 =====================
 
 - The top has not been run on views of a slice routed with the M6 keep-out.
   That slice is being routed at the end of this pass.
-- The top's register tree spreads over 195 ps at SS and its hold buffers
-  exceed the budget. The gated branches need the delay step that the slice
-  got in R8, and the top's chains may need stitching by clock arrival.
+- The top's register tree is up to 525 ps deep at SS and its hold buffers
+  exceed the budget, mostly on scan inputs. The top's chains may need
+  stitching by clock arrival.
 - The slice's clock pin capacitance in the views must come from the routed
   slice; fill, final views and GDS of the top have not run.
 - The ``scan_in`` path into the APB's scan flops, bounded by a

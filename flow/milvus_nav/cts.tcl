@@ -60,6 +60,18 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -dont_use_dummy_load -repair_clock_nets
 
+# As in the slice, the tree builder clocks the clock gates from a shallow
+# tree of their own, and the registers behind them come out early (351 to
+# 546 ps at SS in R10). A buffer goes behind each early gate until its
+# registers lie within 8 ps of the ungated median.
+source [file join [file dirname [info script]] .. lib clock.tcl]
+source [file join [file dirname [info script]] .. lib names.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+flow_balance_gated_branches clk $cts_delay_buffer $cts_balance_rounds
+flow_plain_clock_names
+
 # ----------------------------------------------------------------------------
 # Slice tree
 # ----------------------------------------------------------------------------

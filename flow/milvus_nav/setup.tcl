@@ -121,6 +121,8 @@ set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set cts_cluster_size     24
 set cts_cluster_diameter 40
 set cts_wire_layer       M5
+set cts_delay_buffer     BUFx4_ASAP7_75t_L
+set cts_balance_rounds   6
 
 # Slice tree: root, two branches, four row taps, one leaf a slice
 set slice_tree_root      BUFx16f_ASAP7_75t_L
