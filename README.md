@@ -23,7 +23,7 @@ trial views of the slice (R10), but it has no routed database.
 Each figure names the run that gave it. Runs are recorded in `runs/`
 (`runs/runs.rst` is the table). The bench, coverage and mutant figures are
 from the CI run of commit `bb0d00b` (record R7), the layout figures from runs
-R1 to R10. Macro timing rests on the kit's typical-only SRAM views, so every
+R1 to R11. Macro timing rests on the kit's typical-only SRAM views, so every
 timing figure is an estimate in that sense.
 
 | Target | Requirement | Measured | Run |
