@@ -45,7 +45,7 @@ timing figure is an estimate in that sense.
 | Top channels and margins | at most 10 um | 7.81 to 10.00 um, die 617.7 x 338.9 um | R6, R10 |
 | Top global routing | no overflow | 0 after the tree, on trial views | R10 |
 | Slice detailed routing | no DRC marker | 0 violations from the router | R9 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 393 and 394 flops, top 8 of 622 and 623, traced by `make check-chains` on interim netlists; all shift in simulation of the stitched netlists | own checks |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 393 and 394 flops, top 8 of 622 and 623, traced by `make check-chains` on interim netlists; all 16 slice chains and 24 top channels shift in `make scan-sim-final` with the routed slice's netlist (R9) in the stitched top | own checks |
 | BIST | March C- on all 72 macros through the TAP | passes on the stitched netlists (done 2,773 clk cycles after start) | `make bist-sim-final` on `3_scan.v` |
 | Mutants caught | 85% of 30, 70% of 20 | top 96.7% and 100%, slice 100% and 95% | R7 |
 | Coverage | 90% lines and branches | 99.52% lines, 96.25% branches | R7 |
