@@ -89,7 +89,18 @@ exceeds the plan's 27,000 (2.3 times) with the clock tree (3.9 mW) and hold
 buffers on top. The 1.25% drop is at this power, with the macros' placeholder
 power in it.
 
-5. What is still open
+5. Own simulations of the routed netlist
+=======================================
+
+The project's gate-level simulations were run with the routed slice's
+netlist (``6_final.v``) in all eight slices of the stitched top
+(``3_scan.v``), since the top has no routed netlist: ``make scan-sim-final``
+(16 slice chains and 24 top channels shift), ``make bist-sim-final`` (March
+C- on all 72 macros done 2,773 clk cycles after the start through the TAP,
+no macro failing) and ``make reset-sim-final`` (no control output unknown
+after reset, 1,451 ns simulated). All three passed.
+
+6. What is still open
 =====================
 
 Every failing check is listed in ``signoff/pending`` with its figure. The

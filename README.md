@@ -46,7 +46,8 @@ timing figure is an estimate in that sense.
 | Top global routing | no overflow | 0 after the tree, on trial views | R10 |
 | Slice detailed routing | no DRC marker | 0 violations from the router | R9 |
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 393 and 394 flops, top 8 of 622 and 623, traced by `make check-chains` on interim netlists; all 16 slice chains and 24 top channels shift in `make scan-sim-final` with the routed slice's netlist (R9) in the stitched top | own checks |
-| BIST | March C- on all 72 macros through the TAP | passes on the stitched netlists (done 2,773 clk cycles after start) | `make bist-sim-final` on `3_scan.v` |
+| BIST | March C- on all 72 macros through the TAP | passes with the routed slice's netlist (R9) in all eight slices of the stitched top: done 2,773 clk cycles (2.84 us) after start, no macro failing | `make bist-sim-final` |
+| Reset | no control output unknown after reset (four-state) | passes with the routed slice's netlist (R9) in the stitched top, 1,451 ns simulated | `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | top 96.7% and 100%, slice 100% and 95% | R7 |
 | Coverage | 90% lines and branches | 99.52% lines, 96.25% branches | R7 |
 | IR drop | 0.5% in a slice, 1.9% at the top | slice 1.25% on each rail at 73.5 mW (macros' placeholder power included); the top has not run | R11 |
