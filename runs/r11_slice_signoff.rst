@@ -90,7 +90,7 @@ buffers on top. The 1.25% drop is at this power, with the macros' placeholder
 power in it.
 
 5. Own simulations of the routed netlist
-=======================================
+========================================
 
 The project's gate-level simulations were run with the routed slice's
 netlist (``6_final.v``) in all eight slices of the stitched top
