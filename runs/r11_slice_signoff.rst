@@ -98,7 +98,11 @@ netlist (``6_final.v``) in all eight slices of the stitched top
 (16 slice chains and 24 top channels shift), ``make bist-sim-final`` (March
 C- on all 72 macros done 2,773 clk cycles after the start through the TAP,
 no macro failing) and ``make reset-sim-final`` (no control output unknown
-after reset, 1,451 ns simulated). All three passed.
+after reset, 1,451 ns simulated). All three passed. On the same netlists,
+``make check-chains`` traced 16 slice chains of 393 and 394 flops, 8 top
+chains of 622 and 623 and 16 channels of 3,144 to 3,152 flops, and ``make
+check-physical`` gave the routed slice 55.1% utilization, no SLVT cell and
+hold buffers at 3.87% of cell area (4,658 buffers).
 
 6. What is still open
 =====================

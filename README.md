@@ -37,15 +37,15 @@ timing figure is an estimate in that sense.
 | Skew inside a slice | at most 80 ps | 52.7 ps at SS, 52.9 ps at FF, clock arrivals at all 6,326 register and macro pins of the routed slice | R9 |
 | Row taps of the top's tree | within 20 ps | 0.2 ps at SS, on trial views | R10 |
 | Skew through the hierarchy | at most 100 ps | not measured (no routed top) | |
-| Hold buffers | under 8% of cell area | slice 3.87% (4,658 buffers); top 4,190 buffers on trial views, over budget | R9, R10 |
-| SLVT share | at most 25% of cells | 0% in the routed slice and in the placed top (LVT only) | R9; `make check-physical` on interim views |
+| Hold buffers | under 8% of cell area | slice 3.87% (4,658 buffers, `make check-physical` on the routed slice); top 3,915 buffers on trial views, over budget | R9, R10 |
+| SLVT share | at most 25% of cells | 0% in the routed slice and in the placed top (LVT only) | R9, `make check-physical` |
 | Slice cells | 27,000 (estimate) | 61,641 synthesized, 66,843 routed | R5, R9 |
 | Top's own cells | 14,000 (estimate) | 15,343 | R6 synthesis |
 | Slice utilization at RTL freeze | 52% | 52.4% placed, outline 293.9 x 74.0 um | R5 |
 | Top channels and margins | at most 10 um | 7.81 to 10.00 um, die 617.7 x 338.9 um | R6, R10 |
 | Top global routing | no overflow | 0 after the tree, on trial views | R10 |
 | Slice detailed routing | no DRC marker | 0 violations from the router | R9 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 393 and 394 flops, top 8 of 622 and 623, traced by `make check-chains` on interim netlists; all 16 slice chains and 24 top channels shift in `make scan-sim-final` with the routed slice's netlist (R9) in the stitched top | own checks |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 393 and 394 flops, top 8 of 622 and 623, traced by `make check-chains` on the routed slice's netlist and the stitched top; all 16 slice chains and 24 top channels shift in `make scan-sim-final` with the routed slice's netlist (R9) in the stitched top | own checks |
 | BIST | March C- on all 72 macros through the TAP | passes with the routed slice's netlist (R9) in all eight slices of the stitched top: done 2,773 clk cycles (2.84 us) after start, no macro failing | `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes with the routed slice's netlist (R9) in the stitched top, 1,451 ns simulated | `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | top 96.7% and 100%, slice 100% and 95% | R7 |
