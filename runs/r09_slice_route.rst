@@ -78,7 +78,12 @@ different leaves.
 =====================
 
 Setup and hold are not met after routing, and the ECO stage that should
-repair them on extracted parasitics has not run to completion. The placement
+repair them on extracted parasitics has not run to completion. Its repair
+alone was run on this database with the SPEF read for each corner: 14
+buffers for slew, 22 resized cells for setup (+4.2 ps at the repair's own
+estimate) and 189 hold buffers (+6.0 ps). With the unchanged cells locked
+while the new ones are legalized, 447 nets need new wires, against 2,568
+with none locked. Its detailed route has not run. The placement
 and global-route estimates differ from the extraction by up to 70 ps on the
 long configuration paths. The GDS lost six M2 wires where KLayout joined
 short-edged path segments (sign-off item ``lvs gds/wires``, R11).

@@ -75,7 +75,22 @@ if {$eco_repair} {
     }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    # Unchanged cells are locked while the new and resized ones are
+    # legalized, so that only those move. Unlocked, the legalizer moved the
+    # neighbours of 189 hold buffers and 2,568 nets lost their wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     set touched {}
