@@ -24,7 +24,10 @@ R8    slice clock tree                        CTS         -2.4      -2.4        
 R9    slice routed, first pass                final       -72.7     -1,006.6    -14.1       5       0      8,768          r09_slice_route
 R10   top routability and tree, trial views   CTS / DRT   -11.2     -29.8       -6.8        0       27     (trial)        r10_top_trial_route
 R11   slice sign-off, first full run          sign-off    -1,012.6  --          -14.1       --      --     8,768          r11_slice_signoff
+R12   slice with the M6 keep-out, stopped     DRT         -88.3     -3,489.4    -53.1       1,357   8,319  --             r12_slice_m6_keepout
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
-trial, so the top has no routed database yet.
+trial, so the top has no routed database yet. R12's figures are from global
+route after repair, and its DRC count is the router's after four rounds,
+when it was stopped.

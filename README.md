@@ -59,9 +59,10 @@ timing figure is an estimate in that sense.
   The repair stages work on placement and global-route estimates that differ
   from the extraction by up to 70 ps on long paths, and the ECO stage on the
   routed block has not yet run to completion.
-- The slice of R9 was routed before the M6 keep-out of its inner end. A slice
-  routed with it, which the top needs (R10), was started at the end of this
-  pass and is not part of any figure here.
+- The slice of R9 was routed before the M6 keep-out of its inner end, which
+  the top needs (R10). Routed with the keep-out, the slice's port band
+  overflowed and detailed routing did not converge (R12): the keep-out and the
+  port band's hold buffering cannot both stand as they are.
 - The top has no routed database, final views, GDS or `signoff run`. Its
   register tree spreads over 195 ps and its hold buffers exceed the budget on
   trial views (R10). Flat timing, skew through the hierarchy and the top's IR
