@@ -895,7 +895,9 @@ slice array stands two sites (0.108 um) further west, so that the west
 column's pins do not fall just across a line of the global router's grid:
 the die is 617.7 um wide and the west margin 9.88 um. Each slice keeps M6
 free over its inner 20 um but for its straps and pin stubs, so that the
-spine's vertical buses can jog onto M7 over the slices' inner ends. The top's logic is placed in the spine, in the row channels next to it
+spine's vertical buses can jog onto M7 over the slices' inner ends. The
+first slice routed so did not converge (R12), because the keep-out falls on
+the crowded port band. The top's logic is placed in the spine, in the row channels next to it
 and in the bottom and top margins. The link ports and ``clk`` are on the
 bottom edge and APB, TAP, test, ``rst_n``, ``pclk`` and ``presetn`` on the top
 edge, each group within a 40 um band centred on the spine. The top routes
