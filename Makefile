@@ -22,11 +22,12 @@ CI_OUT  := build/ci
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# CI places the slice but doesn't route it, so its views come from placement.
-# The stage is given on make's command line, because a target's own variable
-# does not reach the prerequisite lists, which make expands as it reads them.
+# CI places the slice but doesn't route it, so its views, the top's too, come
+# from placement. The stage is given on make's command line, because a
+# target's own variable does not reach the prerequisite lists, which make
+# expands as it reads them.
 ci:
-	$(MAKE) --no-print-directory ci-steps SLICE_VIEW_STAGE=place
+	$(MAKE) --no-print-directory ci-steps SLICE_VIEW_STAGE=place TOP_SLICE_VIEWS=build/nav_slice/views
 
 ci-steps: lock model-test reset-sim function mutants coverage place-nav_slice views-nav_slice early check-floorplan
 
@@ -42,21 +43,21 @@ model-test:
 
 function: function-nav_slice function-milvus_nav
 
-function-nav_slice:
+function-nav_slice: macro-power-libs
 	$(SIGNOFF) run signoff/nav_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/nav_slice_function
 
-function-milvus_nav:
+function-milvus_nav: macro-power-libs
 	$(SIGNOFF) run signoff/milvus_nav.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/milvus_nav_function
 
 mutants: mutants-nav_slice mutants-milvus_nav
 
-mutants-nav_slice:
+mutants-nav_slice: macro-power-libs
 	$(SIGNOFF) run signoff/nav_slice.toml --only mutants -j $(THREADS) --out $(CI_OUT)/nav_slice_mutants
 
-mutants-milvus_nav:
+mutants-milvus_nav: macro-power-libs
 	$(SIGNOFF) run signoff/milvus_nav.toml --only mutants -j $(THREADS) --out $(CI_OUT)/milvus_nav_mutants
 
-coverage:
+coverage: macro-power-libs
 	$(SIGNOFF) run signoff/milvus_nav.toml --only coverage -j $(THREADS) --out $(CI_OUT)/milvus_nav_coverage
 
 # -----------------------------------------------------------------------------
@@ -65,10 +66,10 @@ coverage:
 
 early: early-nav_slice early-milvus_nav
 
-early-nav_slice: place-nav_slice
+early-nav_slice: place-nav_slice macro-power-libs
 	$(SIGNOFF) run signoff/nav_slice.toml --early build/nav_slice/3_place.odb -j $(THREADS) --out $(CI_OUT)/nav_slice_early
 
-early-milvus_nav: milvus_nav-synth
+early-milvus_nav: milvus_nav-synth macro-power-libs
 	$(SIGNOFF) run signoff/milvus_nav.toml --early build/milvus_nav/1_synth.v -j $(THREADS) --out $(CI_OUT)/milvus_nav_early
 
 # -----------------------------------------------------------------------------
@@ -86,16 +87,16 @@ SIGNOFF_OUT := build/signoff
 signoff:
 	@failed=0; \
 	for step in signoff-build signoff-nav_slice signoff-milvus_nav signoff-own; do \
-	    $(MAKE) --no-print-directory $$step || { echo "SIGNOFF STEP FAILED: $$step"; failed=1; }; \
+	    $(MAKE) --no-print-directory $$step TOP_SLICE_VIEW=real || { echo "SIGNOFF STEP FAILED: $$step"; failed=1; }; \
 	done; \
 	exit $$failed
 
 signoff-build: gds-nav_slice views-nav_slice gds-milvus_nav
 
-signoff-nav_slice: gds-nav_slice
+signoff-nav_slice: gds-nav_slice macro-power-libs
 	$(SIGNOFF) run signoff/nav_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/nav_slice
 
-signoff-milvus_nav: gds-milvus_nav views-nav_slice
+signoff-milvus_nav: gds-milvus_nav views-nav_slice macro-power-libs check-sources-milvus_nav
 	$(SIGNOFF) run signoff/milvus_nav.toml -j $(THREADS) --out $(SIGNOFF_OUT)/milvus_nav
 
 signoff-own: checks scan-sim-final reset-sim-final bist-sim-final

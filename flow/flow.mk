@@ -78,7 +78,7 @@ SLICE_OPENROAD_VERSION = $(shell openroad -version 2>/dev/null)
 .PHONY: synth-nav_slice trial-nav_slice floorplan-nav_slice place-nav_slice \
         picture-nav_slice views-nav_slice check-floorplan-nav_slice clean-nav_slice slice-force \
         cts-nav_slice route-nav_slice eco-nav_slice final-nav_slice gds-nav_slice \
-        picture-final-nav_slice
+        picture-final-nav_slice macro-power-libs views-cts-nav_slice
 
 synth-nav_slice:     $(SLICE_OUT)/1_synth.v
 trial-nav_slice:     $(SLICE_TRIAL)/trial_lanes.txt
@@ -307,6 +307,49 @@ $(SLICE_VIEWS)/$(SLICE_DESIGN)_%.lib: $(SLICE_STAMPS)/views.sha
 	    $(SLICE_OPENROAD) $(SLICE_FLOW)/views.tcl > $(SLICE_LOGS)/views_$*.log 2>&1 \
 	    || { tail -20 $(SLICE_LOGS)/views_$*.log; exit 1; }
 	@grep '^FLOW view' $(SLICE_LOGS)/views_$*.log
+
+# The top is placed, clocked and routed against views of the slice's clock
+# tree stage, so that it does not wait for the slice's routing, and is timed
+# and signed off with the routed slice's views above.
+SLICE_CTS_VIEWS      := $(SLICE_OUT)/views_cts
+SLICE_CTS_VIEW_FILES := $(SLICE_CTS_VIEWS)/$(SLICE_DESIGN).lef \
+                        $(foreach corner,slow fast typical,$(SLICE_CTS_VIEWS)/$(SLICE_DESIGN)_$(corner).lib)
+SLICE_CTS_VIEW_ENV    = $(SLICE_ENV) FLOW_VIEW_ODB=$(SLICE_OUT)/4_cts.odb FLOW_SDC=$(SLICE_SDC) SDC_NO_DRIVERS=1
+
+views-cts-nav_slice: $(SLICE_CTS_VIEW_FILES)
+
+$(SLICE_STAMPS)/views_cts.sha: slice-force $(SLICE_OUT)/4_cts.odb
+	$(call slice_stamp,$(SLICE_OUT)/4_cts.odb $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/setup.tcl \
+	    $(SLICE_LIB_TCL) $(SLICE_SDC_ALL),$(SLICE_OPENROAD_VERSION))
+
+$(SLICE_CTS_VIEWS)/$(SLICE_DESIGN).lef: $(SLICE_STAMPS)/views_cts.sha
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_CTS_VIEW_ENV) FLOW_VIEW=abstract FLOW_VIEW_OUTPUT=$@ \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/views.tcl > $(SLICE_LOGS)/views_cts_abstract.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/views_cts_abstract.log; exit 1; }
+
+$(SLICE_CTS_VIEWS)/$(SLICE_DESIGN)_%.lib: $(SLICE_STAMPS)/views_cts.sha
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_CTS_VIEW_ENV) FLOW_VIEW=$* FLOW_VIEW_OUTPUT=$@ \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/views.tcl > $(SLICE_LOGS)/views_cts_$*.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/views_cts_$*.log; exit 1; }
+	@grep '^FLOW view' $(SLICE_LOGS)/views_cts_$*.log
+
+# -----------------------------------------------------------------------------
+# Macro Liberty for power
+# -----------------------------------------------------------------------------
+
+# The kit's macro views carry placeholder clock-pin energy and leakage, while
+# the specification's macro power is the whole macro power. Power analysis
+# reads these copies, which keep the timing and drop both.
+SLICE_MACROS      := fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
+SLICE_POWER_LIBS  := $(foreach m,$(SLICE_MACROS),build/kit/power/$(m).lib)
+
+macro-power-libs: $(SLICE_POWER_LIBS)
+
+build/kit/power/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/lib/macro_power_lib.py
+	@mkdir -p $(dir $@)
+	python3 flow/lib/macro_power_lib.py $< $@
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets

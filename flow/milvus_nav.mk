@@ -8,7 +8,10 @@ TOP_OUT         := build/milvus_nav
 TOP_LOGS        := $(TOP_OUT)/logs
 TOP_STAMPS      := $(TOP_OUT)/stamps
 TOP_STANDIN     := $(TOP_OUT)/standin
-TOP_SLICE_VIEWS := build/nav_slice/views
+# The top is built against the slice's clock-tree-stage views and timed in
+# its final stage with the routed slice's views.
+TOP_SLICE_VIEWS ?= build/nav_slice/views_cts
+TOP_FINAL_VIEWS ?= build/nav_slice/views
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -51,6 +54,14 @@ else
   TOP_SLICE_LIB_FAST := $(TOP_STANDIN)/nav_slice.lib
 endif
 TOP_SLICE_GDS ?= build/nav_slice/6_final.gds
+
+ifeq ($(TOP_SLICE_VIEW),real)
+  TOP_FINAL_LIB      := $(TOP_FINAL_VIEWS)/nav_slice_slow.lib
+  TOP_FINAL_LIB_FAST := $(TOP_FINAL_VIEWS)/nav_slice_fast.lib
+else
+  TOP_FINAL_LIB      := $(TOP_SLICE_LIB)
+  TOP_FINAL_LIB_FAST := $(TOP_SLICE_LIB_FAST)
+endif
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -108,7 +119,7 @@ endef
 .PHONY: milvus_nav milvus_nav-synth milvus_nav-floorplan milvus_nav-place \
         milvus_nav-standin check-floorplan-milvus_nav check-floorplan top-force \
         cts-milvus_nav route-milvus_nav final-milvus_nav gds-milvus_nav \
-        selftest-milvus_nav
+        selftest-milvus_nav check-sources-milvus_nav
 
 milvus_nav: gds-milvus_nav
 milvus_nav-synth: $(TOP_OUT)/1_synth.v
@@ -256,13 +267,13 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sha
 # Fill, extraction and final views
 # -----------------------------------------------------------------------------
 
-$(TOP_STAMPS)/final.sha: top-force $(TOP_OUT)/5_route.odb
-	$(call top_stamp,$(TOP_FINAL_INPUTS) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST),$(TOP_SLICE_VIEW))
+$(TOP_STAMPS)/final.sha: top-force $(TOP_OUT)/5_route.odb $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST)
+	$(call top_stamp,$(TOP_FINAL_INPUTS) $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST),$(TOP_SLICE_VIEW))
 
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef &: \
         $(TOP_STAMPS)/final.sha
 	@mkdir -p $(TOP_LOGS)
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_LOGS)/6_final.log 2>&1 \
+	$(TOP_ENV) SLICE_LIB=$(TOP_FINAL_LIB) SLICE_LIB_FAST=$(TOP_FINAL_LIB_FAST) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_LOGS)/6_final.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/6_final.log; exit 1; }
 	$(TOP_PYTHON) $(TOP_FLOW)/picture.py --def $(TOP_OUT)/6_final.def --routing \
 	    $(foreach lef,$(TOP_KIT_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) \
@@ -331,6 +342,25 @@ selftest-milvus_nav:
 	@grep -q 'cell nav_slice has no layout' $(TOP_SELFTEST)/gds_empty.log
 	@test ! -f $(TOP_SELFTEST)/bad.gds
 	@echo "selftest: stream-out with an empty slice refused"
+	@sed '3s/[0-9]\]/9]/' $(TOP_SOURCES) > $(TOP_SELFTEST)/moved_sources.toml
+	@if $(MAKE) --no-print-directory check-sources-milvus_nav TOP_SOURCES=$(TOP_SELFTEST)/moved_sources.toml \
+	    > $(TOP_SELFTEST)/sources.log 2>&1; then \
+	    echo "selftest: feed points that differ from the floorplan's passed"; exit 1; fi
+	@grep -q 'differs from the floorplan' $(TOP_SELFTEST)/sources.log
+	@echo "selftest: feed points that differ from the floorplan's refused"
+
+# -----------------------------------------------------------------------------
+# Bump feed points
+# -----------------------------------------------------------------------------
+
+# The sign-off configuration includes a committed copy of the floorplan's feed
+# points, which must be the built floorplan's.
+TOP_SOURCES := signoff/milvus_nav_sources.toml
+
+check-sources-milvus_nav: $(TOP_OUT)/2_floorplan.odb
+	@cmp -s $(TOP_OUT)/power_sources.toml $(TOP_SOURCES) || { \
+	    echo "milvus_nav: $(TOP_SOURCES) differs from the floorplan's $(TOP_OUT)/power_sources.toml"; exit 1; }
+	@echo "milvus_nav: $(TOP_SOURCES) matches the floorplan"
 
 # -----------------------------------------------------------------------------
 # Floorplan check

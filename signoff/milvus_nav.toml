@@ -3,7 +3,9 @@
 # Sign-off configuration of the top level
 # =============================================================================
 
-include  = "signoff/milvus_nav.limits.toml"
+# The bumps' feed points come from the top's floorplan script, and make
+# compares the committed copy with every new floorplan's.
+include  = ["signoff/milvus_nav.limits.toml", "signoff/milvus_nav_sources.toml"]
 design   = "designs/milvus_nav.json"
 patience = 3
 
@@ -166,11 +168,14 @@ lib  = { slow = "build/nav_slice/views/nav_slice_slow.lib", fast = "build/nav_sl
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
+lib   = "build/kit/power/fakeram_256x64.lib"
 
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
+lib   = "build/kit/power/fakeregfile_32x46.lib"
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+lib   = "build/kit/power/fakeregfile_64x64.lib"

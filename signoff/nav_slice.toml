@@ -31,11 +31,12 @@ sdc  = ["flow/sdc/nav_slice_mbist.sdc"]
 # -----------------------------------------------------------------------------
 
 # Every link port is registered on both sides, and the top takes 55% of the
-# core period. Scan ports in shift follow the lockup latch at each chain end,
-# which opens on the falling edge.
+# core period. The top's launching flops give the link inputs 25 ps of their
+# early arrival. Scan ports in shift follow the lockup latch at each chain
+# end, which opens on the falling edge.
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.0, 0.560]
+input_ns  = [0.025, 0.560]
 output_ns = [0.0, 0.560]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
@@ -84,14 +85,20 @@ gds   = "build/nav_slice/6_final.gds"
 # Memories
 # -----------------------------------------------------------------------------
 
+# Power reads each macro's Liberty without the kit's placeholder clock-pin
+# energy and leakage, so that power.macro_mw is the macro's whole power.
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
+lib   = "build/kit/power/fakeram_256x64.lib"
 
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
+lib   = "build/kit/power/fakeregfile_32x46.lib"
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+lib   = "build/kit/power/fakeregfile_64x64.lib"

@@ -27,8 +27,15 @@ for file in "$def" "${lefs[@]}" "${gds_files[@]}"; do
     [[ -s $file ]] || { echo "gds.sh: missing $file" >&2; exit 1; }
 done
 
-# KLayout reads the LEFs relative to the DEF's folder, so the technology
-# file is written with that folder as its reference.
+# The DEF ends some wires short of the database's shapes, at stubs without
+# extension, so it is streamed from a copy without the stubs. The copy stays
+# beside the original, since KLayout reads the LEFs relative to the DEF's
+# folder.
+stubless="${def%.def}.stubless.def"
+python3 "$(dirname "$0")/def_stubs.py" "$def" "$stubless"
+def=$stubless
+
+# The technology file is written with the DEF's folder as its reference.
 cp "$platform/lef/asap7_tech_1x_201209.lef" "$work/klayout_tech.lef"
 "${PYTHON_EXE:-python3}" "$FLOW_HOME/util/generate_klayout_tech.py" \
     --template "$platform/KLayout/asap7.lyt" \

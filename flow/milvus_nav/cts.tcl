@@ -54,9 +54,11 @@ foreach name $slices {
 }
 
 # The builder's dummy loads are left out: with both corners loaded it finds
-# no layout for its chosen cell (CTS-0118).
+# no layout for its chosen cell (CTS-0118). Levels are balanced, since the
+# gates' own shallow tree otherwise clocks their registers up to 200 ps
+# apart from the ungated ones.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_enable -balance_levels -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -dont_use_dummy_load -repair_clock_nets
 
@@ -263,7 +265,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 sta::redirect_file_end
 
-repair_design
+# The slices' scan_out ports are driven by their chain-end lockup latches,
+# and their views give no slew limit, so a chain's hop between slices is
+# buffered by length.
+set repair_max_wire 150
+repair_design -max_wire_length $repair_max_wire
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 
 # scan_en is released for hold repair so that the shift paths, which the

@@ -109,19 +109,27 @@ flow_set_rc
 if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
     error "timing views need SDC_NO_DRIVERS=1"
 }
-set routed [expr {$view_stage eq "6_final"}]
+# The clock-tree stage's views are those that the top is built against; the
+# routed block's views are those that it is signed off with.
+set routed      [expr {$view_stage eq "6_final"}]
+set tree_built  [expr {$view_stage in {4_cts 6_final}}]
 if {$routed} {
     read_spef [file join [file dirname $view_odb] 6_final.spef]
+}
+if {$tree_built} {
     set ::clock_tree_built 1
 }
 flow_read_sdc $::env(FLOW_SDC)
 if {!$routed} {
+    # The clock tree stage's own clock wire estimate, M5 for M4 to M6
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 
 set stage_note [dict get {
     2_floorplan "floorplan stage, cells unplaced, ideal clock"
     3_place     "placement stage, placement parasitics, ideal clock"
+    4_cts       "clock tree stage, placement parasitics, propagated clock"
     6_final     "routed block, extracted parasitics, propagated clock"
 } $view_stage]
 puts "FLOW view $view_kind from $view_stage: $stage_note"
@@ -130,8 +138,8 @@ report_worst_slack -min -digits 1
 
 # Before the tree, write_timing_model takes the unbuffered clock net and the
 # clock gates as tree delay (about 230 ps at SS), and a top with an ideal
-# clock subtracts it from every clock-to-output arc. Views of an unrouted
-# block therefore write the tree paths as zero.
+# clock subtracts it from every clock-to-output arc. Views from before the
+# tree therefore write the tree paths as zero.
 proc zero_clock_tree {text} {
     regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\))} \
         $text {\10.00000\20.00000\3} text
@@ -139,7 +147,7 @@ proc zero_clock_tree {text} {
 }
 
 write_timing_model -library_name nav_slice_$view_kind -cell_name nav_slice $view_output.new
-if {$routed} {
+if {$tree_built} {
     write_with_note $view_output.new "/* nav_slice $view_kind view from $view_stage: $stage_note */"
 } else {
     write_with_note $view_output.new \

@@ -69,6 +69,11 @@ if {$sdc_mode eq "shift"} {
 } else {
     input_budget  $core_outside 460 scan_in*
     output_budget $core_outside 460 scan_out*
+
+    # A top chain that starts at pclk flops takes scan_in on their SI pins,
+    # which scan_en deselects outside shift, so the port crosses to pclk in
+    # no functional path.
+    set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
 }
 
 # Outside shift nothing captures scan_out, and its chain-end lockup latch,

@@ -37,9 +37,9 @@ if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc input_budget {reference max ports} {
+proc input_budget {reference min max ports} {
     set_input_delay {*}$reference -max $max [get_ports $ports]
-    set_input_delay {*}$reference -min 0    [get_ports $ports]
+    set_input_delay {*}$reference -min $min [get_ports $ports]
 }
 
 proc output_budget {reference max ports} {
@@ -51,40 +51,45 @@ proc output_budget {reference max ports} {
 # takes 560 ps of each path, about 55% of the core period.
 set link_budget 560
 
+# Hold at the link inputs is shared with the top. The top drives each of them
+# from a scan flop whose clock-to-output is at least 28 ps at FF, so 25 ps of
+# the early arrival is counted here and the slice buffers only the rest.
+set link_hold 25
+
 # Reset and identity
-input_budget  $outside $link_budget {rst_n slice_id*}
+input_budget  $outside $link_hold $link_budget {rst_n slice_id*}
 
 # Quote broadcast
-input_budget  $outside $link_budget {qb_valid qb_data*}
+input_budget  $outside $link_hold $link_budget {qb_valid qb_data*}
 output_budget $outside $link_budget qb_credit
 
 # ETF quotes
-input_budget  $outside $link_budget {eq_valid eq_data*}
+input_budget  $outside $link_hold $link_budget {eq_valid eq_data*}
 output_budget $outside $link_budget eq_ready
 
 # FX updates
-input_budget  $outside $link_budget {fx_valid fx_currency* fx_rate*}
+input_budget  $outside $link_hold $link_budget {fx_valid fx_currency* fx_rate*}
 
 # Configuration
-input_budget  $outside $link_budget {cfg_valid cfg_write cfg_addr* cfg_wdata*}
+input_budget  $outside $link_hold $link_budget {cfg_valid cfg_write cfg_addr* cfg_wdata*}
 output_budget $outside $link_budget {cfg_ack cfg_rdata*}
 
 # Flags
-input_budget  $outside $link_budget fl_ready
+input_budget  $outside $link_hold $link_budget fl_ready
 output_budget $outside $link_budget {fl_valid fl_data*}
 
 # BIST
-input_budget  $outside $link_budget bist_start
+input_budget  $outside $link_hold $link_budget bist_start
 output_budget $outside $link_budget {bist_done bist_fail*}
 
 # Scan
 # Each chain ends in a lockup latch that opens on the falling edge, so in shift
 # the neighbour's scan_out reaches scan_in after half a period and more.
 if {$sdc_mode eq "shift"} {
-    input_budget  $outside 6000 scan_in*
+    input_budget  $outside 0 6000 scan_in*
     output_budget $outside 4000 scan_out*
 } else {
-    input_budget  $outside $link_budget scan_in*
+    input_budget  $outside 0 $link_budget scan_in*
     output_budget $outside $link_budget scan_out*
 }
 
