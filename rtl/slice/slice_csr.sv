@@ -78,6 +78,7 @@ module slice_csr (
     logic [31:0] retired_seq;
 
     logic        in_index;
+    logic        lookup_index;
     logic        in_member;
     logic        in_sum;
     logic        in_quote;
@@ -103,10 +104,24 @@ module slice_csr (
     assign sum_bank    = req_addr[0];
 
     // index word, or membership word m = addr - 0x100 in macro m[0], word m[8:1]
-    assign lk_req    = (state == S_LOOKUP);
-    assign lk_member = !in_index;
-    assign lk_macro  = req_addr[0];
-    assign lk_word   = in_index ? req_addr[7:0] : {req_addr[9], req_addr[7:1]};
+    assign lk_req   = (state == S_LOOKUP);
+    assign lk_macro = req_addr[0];
+
+    // The lookup word and the read select are registered while the request
+    // waits in S_IDLE, because the decode, the lookup unit's arbitration and
+    // the ingress enables did not fit one cycle. The request is held until its
+    // acknowledge, so the copies stand for as long as the lookup states last.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lk_member    <= 1'b0;
+            lk_word      <= '0;
+            lookup_index <= 1'b0;
+        end else if (state == S_IDLE) begin
+            lk_member    <= !in_index;
+            lk_word      <= in_index ? req_addr[7:0] : {req_addr[9], req_addr[7:1]};
+            lookup_index <= in_index;
+        end
+    end
 
     // sum entries
     assign dp_req   = (state == S_SUM) || (state == S_CLEAR);
@@ -136,7 +151,7 @@ module slice_csr (
         endcase
     end
 
-    assign lookup_data = in_index ? index_rdata : (req_addr[0] ? member1_rdata : member0_rdata);
+    assign lookup_data = lookup_index ? index_rdata : (req_addr[0] ? member1_rdata : member0_rdata);
     assign sum_data    = req_addr[6] ? bank_read_ask[sum_bank] : bank_read_bid[sum_bank];
 
     // request sequence
