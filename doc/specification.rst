@@ -977,9 +977,11 @@ tree of their own. The routed slice's register arrivals span 52.7 ps at SS
 ---------------
 
 The slice uses M1 and M2 rails, M5 straps (0.12 um at 5.4 um pitch) over the
-rows and the macros, which meet the macros' M4 supply bars, and M6 straps
-(0.288 um at 5.4 um pitch) along the strip, which are the slice's supply
-pins. At the top, bumps on a 50 um checkerboard of VDD and VSS sit on the M9
+rows, M5 straps at 1.08 um pitch over the macros, which meet the macros' M4
+supply bars, and M6 straps (0.288 um at 5.4 um pitch) along the strip, which
+are the slice's supply pins. Each macro draws its power through the vias
+where those straps cross its supply bars, so the strap pitch over the narrow
+sum macros sets the slice's worst static drop. At the top, bumps on a 50 um checkerboard of VDD and VSS sit on the M9
 straps. M9 and M8 straps are 1.6 um wide at 10 um pitch, and M7 straps are
 0.544 um wide at 10.8 um pitch, with one pair down the middle of the spine.
 The M7 straps connect to the slices' M6 supply pins where they cross them, and

@@ -101,7 +101,11 @@ set m6_strap_width    0.288
 set m6_strap_spacing  0.096
 set m6_strap_pitch    5.400
 set m6_strap_offset   0.513
-set macro_strap_pitch 2.700
+
+# Each macro draws its whole power through the vias where these straps cross
+# its M4 supply pins. At 2.7 um a sum macro had two straps, and its edge was
+# the slice's worst static drop (0.74% against 0.5%).
+set macro_strap_pitch 1.080
 
 # ----------------------------------------------------------------------------
 # Routing
