@@ -265,9 +265,33 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 sta::redirect_file_end
 
-# The slices' scan_out ports are driven by their chain-end lockup latches,
-# and their views give no slew limit, so a chain's hop between slices is
-# buffered by length.
+# Chain hops between slices
+# A slice's scan_out is driven by its chain-end lockup latch (DLLx1), and the
+# next slice's scan_in loads the chain's first flop somewhere along its strip,
+# about 60 fF. The views give neither pin a slew limit, so repair leaves the
+# hop alone; each hop gets a buffer beside its driving pin instead.
+set hop_buffer BUFx4_ASAP7_75t_L
+set hop_count  0
+foreach name $slices {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [pin_centre $iterm] pin_x pin_y
+        set side [expr {$pin_x < $spine_x ? 1 : -1}]
+        set hop_name [string map {[ _ ] {}} scan_hop_${name}_[[$iterm getMTerm] getName]]
+        set hop_net [get_nets -of_objects [get_pins $name/[[$iterm getMTerm] getName]]]
+        insert_buffer -buffer_cell $hop_buffer -net $hop_net \
+            -location [list [ord::dbu_to_microns [expr {$pin_x + $side * [um 2.0]}]] \
+                            [ord::dbu_to_microns $pin_y]] \
+            -buffer_name $hop_name -net_name ${hop_name}_net
+        incr hop_count
+    }
+}
+puts "Scan hops buffered: $hop_count"
+estimate_parasitics -placement
+
+# Other long nets that no slew limit reaches are buffered by length.
 set repair_max_wire 150
 repair_design -max_wire_length $repair_max_wire
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
