@@ -962,8 +962,10 @@ branches, four row taps), and each row tap splits into two equal branches to
 the clock pins of the row's two slices. The row taps are held within 20 ps of
 each other, since up to 80 ps of the 100 ps hierarchy budget is spent inside a
 slice. The top balances its own flops against each slice's insertion delay as
-the slice's timing view states it. ``pclk`` and ``tck`` have small trees of
-their own at the top edge.
+the slice's timing view states it. The top is placed, clocked and routed
+against the views of the slice's clock tree stage, which exist before the
+slice is routed, and its final timing reads the routed slice's views.
+``pclk`` and ``tck`` have small trees of their own at the top edge.
 
 Inside the slice, the tree builder's tree is changed in two ways. Each macro
 has a clock buffer of its own, fed one level above the nearest leaf, because
@@ -1036,8 +1038,12 @@ slice ports                     560 ps                    434 ps to or from the 
 TDO changes on the falling edge of ``tck`` by IEEE 1149.1, so its output budget
 is counted from that edge (``-clock_fall``). Every functional signal between
 top and slice is registered on both sides, and the slice gives its ports 560 ps
-of outside delay (55% of the period). The project's flat-timing script checks
-the joined paths.
+of outside delay (55% of the period). For hold, a slice's link inputs count
+25 ps of early arrival from outside, because the top drives each of them from
+a scan flop whose clock-to-output is at least 28 ps at FF. Outside the shift
+mode the scan ports and the chain hops between slices are not timed, because
+every SE pin is ``scan_en``. The project's flat-timing script checks the
+joined paths.
 
 The sum loop is the slice's critical single-cycle path. The macro's 218 ps
 clock-to-output and 50 ps setup become 240 ps and 55 ps with the derate, which

@@ -69,11 +69,16 @@ if {$sdc_mode eq "shift"} {
 } else {
     input_budget  $core_outside 460 scan_in*
     output_budget $core_outside 460 scan_out*
+}
 
-    # A top chain that starts at pclk flops takes scan_in on their SI pins,
-    # which scan_en deselects outside shift, so the port crosses to pclk in
-    # no functional path.
-    set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
+# Each scan_in port feeds the SI pin of its chain's first flop, in the top or
+# in slice 0, and a slice's scan_out feeds the next slice's scan_in or a
+# scan_out port. Every SE pin is scan_en, held 0 outside shift, so outside
+# shift no flop captures either. Both are timed in shift, at 10 ns, where a
+# hop between slices starts at a lockup latch on the falling edge.
+if {$sdc_mode ne "shift"} {
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -through [get_pins u_slice*/scan_out*]
 }
 
 # Outside shift nothing captures scan_out, and its chain-end lockup latch,
