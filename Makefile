@@ -91,7 +91,7 @@ signoff:
 	done; \
 	exit $$failed
 
-signoff-build: gds-nav_slice views-nav_slice gds-milvus_nav
+signoff-build: gds-nav_slice views-nav_slice gds-milvus_nav views-milvus_nav
 
 signoff-nav_slice: gds-nav_slice macro-power-libs
 	$(SIGNOFF) run signoff/nav_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/nav_slice

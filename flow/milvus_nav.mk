@@ -119,7 +119,7 @@ endef
 .PHONY: milvus_nav milvus_nav-synth milvus_nav-floorplan milvus_nav-place \
         milvus_nav-standin check-floorplan-milvus_nav check-floorplan top-force \
         cts-milvus_nav route-milvus_nav final-milvus_nav gds-milvus_nav \
-        selftest-milvus_nav check-sources-milvus_nav
+        selftest-milvus_nav check-sources-milvus_nav views-milvus_nav
 
 milvus_nav: gds-milvus_nav
 milvus_nav-synth: $(TOP_OUT)/1_synth.v
@@ -300,6 +300,32 @@ $(TOP_OUT)/6_final.gds: $(TOP_STAMPS)/gds.sha
 	    --block-gds $(TOP_SLICE_GDS) --cell-gds $(TOP_KIT_GDS) --allow-empty 'fake.*' \
 	    --out $@ > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
 	@tail -1 $(TOP_LOGS)/6_gds.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Abstract and Liberty of the routed top, each Liberty corner in a session of
+# its own with the routed slice's view of that corner.
+TOP_VIEWS      := $(TOP_OUT)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/milvus_nav.lef \
+                  $(foreach corner,slow fast typical,$(TOP_VIEWS)/milvus_nav_$(corner).lib)
+
+views-milvus_nav: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/milvus_nav.lef: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/views.tcl
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) TOP_VIEW=abstract TOP_VIEW_OUTPUT=$@ \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_LOGS)/views_abstract.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/views_abstract.log; exit 1; }
+
+$(TOP_VIEWS)/milvus_nav_%.lib: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.spef $(TOP_FLOW)/views.tcl \
+        $(TOP_FINAL_VIEWS)/nav_slice_%.lib
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) TOP_VIEW=$* TOP_VIEW_OUTPUT=$@ SLICE_VIEW_LIB=$(TOP_FINAL_VIEWS)/nav_slice_$*.lib \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_LOGS)/views_$*.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/views_$*.log; exit 1; }
+	@grep '^TOP view' $(TOP_LOGS)/views_$*.log
 
 # -----------------------------------------------------------------------------
 # Bad cases
