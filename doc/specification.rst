@@ -879,25 +879,29 @@ with their ports on the west edge, so that every slice faces the spine. The
 top flow computes the die at run time from the slice outline: a 10 um margin
 on every side, a 10 um spine and 8 um between rows, each snapped down onto the
 site grid (the south and north margins aim 0.2 um short so that the slices
-can move onto the pin tracks). The die of run R6, built on the slice outline
-of R5 (293.9 x 74.0 um), is given below.
+can move onto the pin tracks). The die of run R15, built on the frozen
+slice outline of 294.7 x 73.7 um (R13), is given below.
 
 =============================  ====================================  ===========
 Dimension                      Sum                                   um
 =============================  ====================================  ===========
-Width                          10 + 293.9 + 10 + 293.9 + 10          617.8
-Height                         10 + 4 x 74.0 + 3 x 8 + 10            338.9
+Width                          9.9 + 294.7 + 9.8 + 294.7 + 10        619.1
+Height                         9.8 + 4 x 73.7 + 7.9 + 7.7 + 7.9      337.9
+                               + 9.7
 =============================  ====================================  ===========
 
 In R6 the channels as built were a spine of 9.99 um, row channels of 7.81 um
 and margins of 9.78 to 10.00 um, all within the 10 um limit. From R10 the
 slice array stands two sites (0.108 um) further west, so that the west
 column's pins do not fall just across a line of the global router's grid:
-the die is 617.7 um wide and the west margin 9.88 um. Each slice keeps M6
-free over its inner 20 um but for its straps and pin stubs, so that the
-spine's vertical buses can jog onto M7 over the slices' inner ends. The
-first slice routed so did not converge (R12), because the keep-out falls on
-the crowded port band. The top's logic is placed in the spine, in the row channels next to it
+the west margin is 9.88 um. The east column moves west by whole sites until
+its edge lies 0.15 to 0.35 um past a line of that grid, so that its pin
+centres fall into the cell that the edge cuts, which gives a spine of
+9.774 um (R15). Each slice keeps M6 free over its inner 20 um but for its
+straps and pin stubs, so that the spine's vertical buses can jog onto M7 over
+the slices' inner ends. The first slice routed so did not converge (R12),
+because the keep-out falls on the crowded port band; with the input hold
+budget and the registered configuration decode it routed clean (R13). The top's logic is placed in the spine, in the row channels next to it
 and in the bottom and top margins. The link ports and ``clk`` are on the
 bottom edge and APB, TAP, test, ``rst_n``, ``pclk`` and ``presetn`` on the top
 edge, each group within a 40 um band centred on the spine. The top routes
@@ -906,7 +910,7 @@ signals on M7 over the slices and on M2 to M7 in the channels.
 11.2 Slice
 ----------
 
-The slice is a strip of 293.9 x 74.0 um (R5; 295.1 x 74.0 um in R3), sized by the flow from the
+The slice is a strip of 294.7 x 73.7 um (R13; 293.9 x 74.0 um in R5), sized by the flow from the
 synthesized area at 52% utilization with an aspect ratio of 4. Data enters at
 the east edge, flows west through lookup, lanes and sums to the compare unit,
 and the flags return east. The regions as placed in R3 are given below for
@@ -1108,6 +1112,29 @@ stay at or under 25% of cells, for the chip's leakage budget. Hold buffers must
 stay under 8% of cell area. The macro inputs need hold buffering at the fast
 corner, so this budget is watched from the first routed run.
 
+12.6 RTL freeze
+---------------
+
+The RTL is frozen at commit ``13023f1``, whose last change registered the
+configuration decode's outputs to the lookup unit (R13). The outline figures
+of the frozen RTL are given below, from the slice's synthesis and floorplan
+and the top's floorplan of R13 and R15.
+
+====================================  ========================
+Figure                                Value
+====================================  ========================
+Slice cell area, synthesized          8,190.4 um2
+Slice macro area                      2,983.5 um2 (9 macros)
+Slice core at 52% utilization         293.652 x 73.170 um
+Slice outline                         294.732 x 73.710 um
+Top die                               619.120 x 337.850 um
+Top spine                             9.774 um
+====================================  ========================
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test. The remaining setup misses of the routed slice (R13) are left
+to the ECO stage.
+
 13 Verification
 ===============
 
@@ -1158,7 +1185,7 @@ Figure                                Estimate       Run and result
 ====================================  =============  ==============================================
 Slice cells, cells by unit            27,000         trial synthesis R1: 62,732 at ``LANES = 2``
 Top cells                             14,000         top synthesis R6: 15,343 (per-row registers)
-Slice outline and utilization         230 x 58 um,   placement R5: 293.9 x 74.0 um, 52.4%
+Slice outline and utilization         230 x 58 um,   floorplan R13: 294.7 x 73.7 um, 52.0%
                                       52%
 Power at peak                         130 mW         sign-off power with the peak window (not run)
 IR drop                               0.5%, 1.9%     sign-off IR with the peak window (not run)

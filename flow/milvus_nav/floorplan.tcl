@@ -54,6 +54,20 @@ set row_gap  [um $fp_row_gap]
 
 set left_x  [expr {[snap_down $margin $inset $site_w] - $fp_array_shift_sites * $site_w}]
 set right_x [snap_down [expr {$left_x + $slice_w + $spine}] $inset $site_w]
+
+# The east column's pins reach 0.2 um into its slices from their west edge.
+# Where the edge lies within that depth of a line of the global router's
+# grid, the pin centres fall into the next cell, which the slice blocks, and
+# the router overflows there. The column moves west, narrowing the spine,
+# until its edge lies 0.15 to 0.35 um past a line of the 0.57 um grid.
+set grid      [um 0.57]
+set edge_low  [um 0.15]
+set edge_high [um 0.35]
+while {($right_x % $grid) < $edge_low || ($right_x % $grid) > $edge_high} {
+    set right_x [expr {$right_x - $site_w}]
+}
+puts [format "East column edge %.3f um, %.3f um past a router grid line" \
+    [expr {double($right_x) / $::dbu}] [expr {double($right_x % $grid) / $::dbu}]]
 set die_w   [expr {$right_x + $slice_w + $margin}]
 
 set row_y {}

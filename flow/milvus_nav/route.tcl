@@ -33,10 +33,25 @@ foreach {layers adjustment} $route_adjustments {
 }
 set_global_routing_layer_adjustment $route_estimate_closed 1.0
 
-# Without -allow_congestion the router stops with an error on overflow, so
-# detailed routing never starts on a congested route.
+# The clock tree's wide-spacing rules are dropped before the route. Under
+# congestion in the spine the router drops them itself, one clock net at a
+# time, and starts all its rounds again for each.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Clock nets routed without their spacing rule: $ndr_nets"
+
+# On the routed slice's abstract the router ends its rounds with a few
+# hundred cells of M7 overflow over the slices' inner ends in the middle
+# rows. The route is kept with its overflow and the detailed router clears
+# it.
+set route_rounds_kept 15
 global_route -guide_file $out_dir/route.guide \
-    -congestion_iterations $route_rounds \
+    -congestion_iterations $route_rounds_kept -allow_congestion \
     -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 set closed_level [[[ord::get_db_tech] findLayer $route_estimate_closed] getRoutingLevel]

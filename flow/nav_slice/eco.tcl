@@ -12,7 +12,12 @@ set setup_margin      3
 set hold_margin       6
 set drt_end_iteration 64
 
-set eco_repair 1
+# The repair is off. Its detailed route stops with DRT-1231, no access point
+# on u_ingress.entry_data[390]_reg/D, in the second round after legalizing
+# the new cells beside their locked neighbours, with or without a free site
+# beside each new cell. The routed database then goes to the final stage as
+# it is.
+set eco_repair 0
 
 file mkdir [file join $flow_build logs]
 exec env EXTRACT_ODB=[file join $flow_build 5_route.odb] \
@@ -78,18 +83,32 @@ if {$eco_repair} {
     # Unchanged cells are locked while the new and resized ones are
     # legalized, so that only those move. Unlocked, the legalizer moved the
     # neighbours of 189 hold buffers and 2,568 nets lost their wires.
+    # New and resized cells keep a site free on either side, because the
+    # router found no access point on a pin that one of them was set against.
     set locked {}
+    set placed_anew {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
             [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {![dict exists $before $name] ||
+                  [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+            lappend placed_anew [get_cells $name]
         }
+    }
+    if {[llength $placed_anew] > 0} {
+        set_placement_padding -instances $placed_anew -left 1 -right 1
     }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    # The padding served the legalizer only, and the locked neighbours of a
+    # new cell may stand closer.
+    if {[llength $placed_anew] > 0} {
+        set_placement_padding -instances $placed_anew -left 0 -right 0
     }
     check_placement -verbose
 
