@@ -71,22 +71,19 @@ if {$sdc_mode eq "shift"} {
     output_budget $core_outside 460 scan_out*
 }
 
-# Each scan_in port feeds the SI pin of its chain's first flop, in the top or
-# in slice 0, and a slice's scan_out feeds the next slice's scan_in or a
-# scan_out port. Every SE pin is scan_en, held 0 outside shift, so outside
-# shift no flop captures either. Both are timed in shift, at 10 ns, where a
-# hop between slices starts at a lockup latch on the falling edge.
-if {$sdc_mode ne "shift"} {
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -through [get_pins u_slice*/scan_out*]
-}
-
 # Outside shift nothing captures scan_out, and its chain-end lockup latch,
-# which opens on the falling edge, could not meet a link budget. The lockup
-# latches are the only latches, so before the chains are stitched there is no
-# latch, scan_out is tied low and there is no path to cut.
+# which opens on the falling edge, could not meet a link budget. Each scan_in
+# port feeds the SI pin of its chain's first flop, in the top or in slice 0,
+# and a slice's scan_out feeds the next slice's scan_in or a scan_out port.
+# Every SE pin is scan_en, held 0 outside shift, so outside shift no flop
+# captures either; both are timed in shift, at 10 ns, where a hop between
+# slices starts at a lockup latch on the falling edge. The lockup latches are
+# the only latches, so before the chains are stitched there is no latch, the
+# scan ports are unconnected and there is no path to cut.
 if {$sdc_mode ne "shift" && [llength [all_registers -level_sensitive]]} {
     set_false_path -to [get_ports scan_out*]
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -through [get_pins u_slice*/scan_out*]
 }
 
 # ----------------------------------------------------------------------------
