@@ -158,8 +158,10 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - The workload marks its peak phase, and power and IR are computed over
        it (12.4).
      - ``workload`` prints the peak window, and sign-off power and IR of the
-       slice were computed over it, 7,377 to 15,580 ns (R11). The top's
-       power and IR with its bumps as sources have not yet been run.
+       slice were computed over it, 7,377 to 15,580 ns: 32.3 mW a slice
+       with the specification's macro power, against the plan's 15 mW, and
+       0.72% drop against the slice's 0.5% share (R14). The top's power and
+       IR with its bumps as sources have not yet been run.
    * - C1
      - ``trst_n`` asserted with ``tck`` stopped left a synchronously reset TAP
        in Shift-DR with the start register at 1.
@@ -217,8 +219,10 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
-checks come from the flow's runs. The routed top, the scan shift simulation
-on its final netlist, the skew script on flat timing and sign-off timing of
-``tdo`` have not yet been run, so DR-07, DR-10, DR-14 and DR-15 stay open
-until they have. In the routed slice, hold buffers take 3.87% of the cell
-area (R9).
+checks come from the flow's runs. The top's slice clock pins arrive within
+0.1 ps of each other on the slice's clock-tree views (R15). The top's final
+netlist, the scan shift simulation on it, the skew script on flat timing and
+sign-off timing of ``tdo`` have not yet been run, so DR-07, DR-10, DR-14 and
+DR-15 stay open until they have. In the routed slice, hold buffers take 3.42%
+of the cell area (R13); at the top they take 8.84% after its clock tree
+(R15), over the 8% budget.

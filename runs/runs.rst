@@ -25,9 +25,15 @@ R9    slice routed, first pass                final       -72.7     -1,006.6    
 R10   top routability and tree, trial views   CTS / DRT   -11.2     -29.8       -6.8        0       27     (trial)        r10_top_trial_route
 R11   slice sign-off, first full run          sign-off    -1,012.6  --          -14.1       --      --     8,768          r11_slice_signoff
 R12   slice with the M6 keep-out, stopped     DRT         -88.3     -3,489.4    -53.1       1,357   8,319  --             r12_slice_m6_keepout
+R13   slice with the keep-out, frozen RTL     final       -40.1     -221.3      +2.0        0       0      8,662          r13_slice_keepout_route
+R14   slice sign-off on R13                   sign-off    -824.0    --          +2.0        --      0      8,662          r14_slice_signoff
+R15   top on the slice's tree-stage views     DRT         +8.4      0           -3.7        931     6      3,492          r15_top_route
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
-trial, so the top has no routed database yet. R12's figures are from global
-route after repair, and its DRC count is the router's after four rounds,
-when it was stopped.
+trial. R12's figures are from global route after repair, and its DRC count is
+the router's after four rounds, when it was stopped. R14's WNS is the capture
+mode's, through the unbuffered BIST select (func: -40.1 ps), and its DRC count
+is the deck's judged markers. R15's timing is after the clock tree, with the
+global-route overflow kept for the detailed router, whose count is the
+router's.

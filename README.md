@@ -9,68 +9,66 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed slice, run R9](runs/img/nav_slice_route_r9.png)
+![Routed slice, run R13](runs/img/nav_slice_route_r13.png)
 
-The design is in its second milestone. The slice has been through clock tree
-synthesis, routing, fill and GDS once (R8, R9), and its first full `signoff
-run` is recorded in R11 (`SIGNOFF FAIL`, 20 checks passed, 8 failed, each
-listed in `signoff/pending`). It does not meet timing after routing yet. The top
-has reached zero global-route overflow and a balanced slice clock tree on
-trial views of the slice (R10), but it has no routed database.
+The design is in its second milestone and is not signed off. The RTL is
+frozen at commit `13023f1` (specification, section 12.6). The slice has been
+routed with the M6 keep-out that the top needs, with no router violation,
+and signed off once more (R13, R14: `SIGNOFF FAIL`, 21 checks passed;
+routing, DRC and LVS pass; slack, electrical and IR drop are open in
+`signoff/pending`). The top has been placed, clocked and routed against the
+slice's clock-tree views (R15).
 
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`
 (`runs/runs.rst` is the table). The bench, coverage and mutant figures are
-from the CI run of commit `bb0d00b` (record R7), the layout figures from runs
-R1 to R11. Macro timing rests on the kit's typical-only SRAM views, so every
-timing figure is an estimate in that sense.
+from sign-off run R14 on the slice configuration (the bench tests each slice
+where it stands in the top). Macro timing and power rest on the kit's
+typical-only SRAM views, so every such figure is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Member updates per slice per 1,000 cycles | at least 1,900 | 1,977.3 | R7, bench `workload` |
-| Quote changes accepted per 1,000 cycles | at least 950 | 988.6 | R7, bench `workload` |
-| Latency, quote change to first flag | at most 24 cycles | 18 | R7, bench `latency` |
-| Setup at SS, slice | 0 ps in every mode | -72.7 ps WNS, -1,006.6 ps TNS, routed, func, extracted | R9 |
-| Hold at FF, slice | 0 ps in every mode | -14.1 ps WNS, -54.9 ps TNS, routed, func, extracted | R9 |
-| Setup and hold, top | 0 ps in every mode | -11.2 ps setup at SS and -6.8 ps hold at FF after the tree, on trial views | R10 |
-| Skew inside a slice | at most 80 ps | 52.7 ps at SS, 52.9 ps at FF, clock arrivals at all 6,326 register and macro pins of the routed slice | R9 |
-| Row taps of the top's tree | within 20 ps | 0.2 ps at SS, on trial views | R10 |
-| Skew through the hierarchy | at most 100 ps | not measured (no routed top) | |
-| Hold buffers | under 8% of cell area | slice 3.87% (4,658 buffers, `make check-physical` on the routed slice); top 3,915 buffers on trial views, over budget | R9, R10 |
-| SLVT share | at most 25% of cells | 0% in the routed slice and in the placed top (LVT only) | R9, `make check-physical` |
-| Slice cells | 27,000 (estimate) | 61,641 synthesized, 66,843 routed | R5, R9 |
+| Member updates per slice per 1,000 cycles | at least 1,900 | 1,977.3 | R14, bench `workload` |
+| Quote changes accepted per 1,000 cycles | at least 950 | 988.6 | R14, bench `workload` |
+| Latency, quote change to first flag | at most 24 cycles | 18 | R14, bench `latency` |
+| Setup at SS, slice | 0 ps in every mode | -40.1 ps WNS, -221.3 ps TNS in func and mbist; -824.0 ps in capture through the unbuffered BIST select | R13, R14 |
+| Hold at FF, slice | 0 ps in every mode | +2.0 ps | R13, R14 |
+| Setup and hold, top | 0 ps in every mode | +8.4 ps setup at SS, -3.7 ps hold at FF after its tree, on the slice's tree-stage views; not routed to the end | R15 |
+| Skew inside a slice | at most 80 ps | 45.6 ps (sign-off `clocks`); port registers within 24.7 ps of the mean | R14 |
+| Row taps of the top's tree | within 20 ps | 0.1 ps at SS; slice latency 538.7 ps against the top registers' mean of 539.0 ps, on the slice's tree-stage views | R15 |
+| Skew through the hierarchy | at most 100 ps | not measured (`make check-skew` needs the routed top) | |
+| Hold buffers | under 8% of cell area | slice 3.42% (4,067 buffers); top 8.84% after its tree (4,233 buffers), over budget | R13, R15 |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R13, R15 |
+| Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,501 routed | R14 |
 | Top's own cells | 14,000 (estimate) | 15,343 | R6 synthesis |
-| Slice utilization at RTL freeze | 52% | 52.4% placed, outline 293.9 x 74.0 um | R5 |
-| Top channels and margins | at most 10 um | 7.81 to 10.00 um, die 617.7 x 338.9 um | R6, R10 |
-| Top global routing | no overflow | 0 after the tree, on trial views | R10 |
-| Slice detailed routing | no DRC marker | 0 violations from the router | R9 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 393 and 394 flops, top 8 of 622 and 623, traced by `make check-chains` on the routed slice's netlist and the stitched top; all 16 slice chains and 24 top channels shift in `make scan-sim-final` with the routed slice's netlist (R9) in the stitched top | own checks |
-| BIST | March C- on all 72 macros through the TAP | passes with the routed slice's netlist (R9) in all eight slices of the stitched top: done 2,773 clk cycles (2.84 us) after start, no macro failing | `make bist-sim-final` |
-| Reset | no control output unknown after reset (four-state) | passes with the routed slice's netlist (R9) in the stitched top, 1,451 ns simulated | `make reset-sim-final` |
-| Mutants caught | 85% of 30, 70% of 20 | top 96.7% and 100%, slice 100% and 95% | R7 |
-| Coverage | 90% lines and branches | 99.52% lines, 96.25% branches | R7 |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 1.25% on each rail at 73.5 mW (macros' placeholder power included); the top has not run | R11 |
-| Power, one slice at peak | 15 mW (estimate) | 73.5 mW, of which 48.3 mW macros | R11 |
+| Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.7% routed | R13, R14 |
+| Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15 |
+| Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R13, R14 |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623; every chain shifts with the R13 slice netlist in the stitched top (24 channels, 3,418 cycles) | R13, R15, `make scan-sim-final` |
+| BIST | March C- on all 72 macros through the TAP | passes with the R13 slice netlist in all eight slices of the stitched top: done 2,773 clk cycles after start, no macro failing | R15, `make bist-sim-final` |
+| Reset | no control output unknown after reset (four-state) | passes with the R13 slice netlist in the stitched top, 1,451 ns simulated | R15, `make reset-sim-final` |
+| Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R14 (slice), CI |
+| Coverage | 90% lines and branches | passed | R14, CI |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS at 32.3 mW; the top has not run | R14 |
+| Power, one slice at peak | 15 mW (estimate) | 32.3 mW, of which 7.7 mW macros | R14 |
 
 ## Open items
 
-- The slice misses setup by 72.7 ps and hold by 14.1 ps after routing (R9).
-  The repair stages work on placement and global-route estimates that differ
-  from the extraction by up to 70 ps on long paths, and the ECO stage on the
-  routed block has not yet run to completion.
-- The slice of R9 was routed before the M6 keep-out of its inner end, which
-  the top needs (R10). Routed with the keep-out, the slice's port band
-  overflowed and detailed routing did not converge (R12): the keep-out and the
-  port band's hold buffering cannot both stand as they are.
-- The top has no routed database, final views, GDS or `signoff run`. Its
-  register tree spreads over 195 ps and its hold buffers exceed the budget on
-  trial views (R10). Flat timing, skew through the hierarchy and the top's IR
-  drop have not run.
-- The slice's GDS loses six M2 wires where KLayout joins short-edged path
-  segments (R11).
-- RTL freeze is not declared: the slice's setup miss after routing may still
-  call for an RTL change in the configuration read path.
+- Slice setup misses by 40.1 ps on the configuration read path after
+  extraction, and by 824 ps in the capture mode through the BIST select,
+  whose net is not buffered because only the ECO stage lifts its case
+  analysis, and the ECO's detailed route stops with DRT-1231 (R13, R14).
+- Slice IR drop is 0.72% against 0.5%, worst in the top rows at the macro
+  clock buffers (R14).
+- The top has no routed database yet: its global route kept 931 cells of
+  overflow (M7 over the slices' inner ends in the middle rows), and its
+  detailed route reached 6 violations after 48 rounds and then stalled
+  (R15). Its final stage, GDS, views and `signoff run` have not run.
+- The top's hold buffers take 8.84% of its cell area after the tree, over
+  the 8% budget, mostly on scan shift paths between its own flops (R15).
+- Flat timing and skew through the hierarchy need the top's final netlist
+  and have not run.
 - Two mutants survive with reasons given in R7.
 
 ## Tools
@@ -89,16 +87,23 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 18 min 15 s on a
-clean clone (R7).
+levels, and the floorplan checks of both levels. It took 19 min 7 s on a
+clean clone of commit `4e92d36`, beside other runs.
 
 ## Sign-off
 
     make signoff
 
-builds both levels to GDS, runs `signoff run` on `nav_slice` and then on
-`milvus_nav`, and then the project's own checks, which cover what `signoff`
-does not:
+builds both levels to GDS and their hand-off views, runs `signoff run` on
+`nav_slice` and then on `milvus_nav`, and then the project's own checks. The
+top is built against the slice's clock-tree-stage views
+(`build/nav_slice/views_cts`), so it does not wait for the slice's routing,
+and its final stage and sign-off read the routed slice's views. Power reads
+copies of the macro Liberty without the kit's placeholder power
+(`make macro-power-libs`), and `make check-sources-milvus_nav` holds the
+committed bump feed points (`signoff/milvus_nav_sources.toml`) to the
+floorplan's. `make signoff` has not yet run end to end in one go; its stages
+ran as recorded in R13 to R15. The own checks cover what `signoff` does not:
 
 | Target | What it checks |
 |---|---|
