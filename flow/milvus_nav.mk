@@ -91,7 +91,7 @@ TOP_CTS_INPUTS   := $(TOP_OUT)/3_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/setup.
 TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
 TOP_FINAL_INPUTS := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
                     $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)
-TOP_GDS_INPUTS   := $(TOP_OUT)/6_final.def $(TOP_FLOW)/gds.py $(TOP_KIT_GDS) $(TOP_KIT_LYT)
+TOP_GDS_INPUTS   := $(TOP_OUT)/6_final.def $(TOP_FLOW)/gds.py flow/lib/def_stubs.py $(TOP_KIT_GDS) $(TOP_KIT_LYT)
 
 TOP_ENV := TMPDIR=/tmp TOP_OUT=$(TOP_OUT) TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_SDC) \
            SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
@@ -293,9 +293,11 @@ $(TOP_STAMPS)/gds.sha: top-force $(TOP_OUT)/6_final.def
 	    echo "milvus_nav: slice GDS $(TOP_SLICE_GDS) missing; route the slice first"; exit 1; fi
 	$(call top_stamp,$(TOP_GDS_INPUTS) $(TOP_SLICE_LEF) $(TOP_SLICE_GDS),$(TOP_SLICE_VIEW))
 
+# The DEF's short wire-end stubs are dropped first, as for the slice.
 $(TOP_OUT)/6_final.gds: $(TOP_STAMPS)/gds.sha
 	@mkdir -p $(TOP_LOGS)
-	$(TOP_PYTHON) $(TOP_FLOW)/gds.py --def $(TOP_OUT)/6_final.def --top milvus_nav \
+	python3 flow/lib/def_stubs.py $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.stubless.def
+	$(TOP_PYTHON) $(TOP_FLOW)/gds.py --def $(TOP_OUT)/6_final.stubless.def --top milvus_nav \
 	    --tech $(TOP_KIT_LYT) $(foreach lef,$(TOP_KIT_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) \
 	    --block-gds $(TOP_SLICE_GDS) --cell-gds $(TOP_KIT_GDS) --allow-empty 'fake.*' \
 	    --out $@ > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }

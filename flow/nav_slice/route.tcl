@@ -49,7 +49,14 @@ flow_report_hold grt_before_repair
 # The incremental router did not finish within 20 minutes after this repair,
 # so the placement is routed again from the start, which takes 2 minutes.
 flow_step repair
+
+# The BIST select reaches the multiplexers of all nine macro wrappers and is
+# constant in the functional mode, so repair would leave it unbuffered, as it
+# did in R14 (2.1 ns of slew, -824 ps in the capture mode). Its case analysis
+# is lifted while the design is repaired, as in the ECO stage.
+unset_case_analysis [get_pins -of_objects [get_nets bist_busy] -filter "direction == output"]
 repair_design
+flow_read_sdc $::env(FLOW_SDC)
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
