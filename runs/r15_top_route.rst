@@ -64,9 +64,11 @@ detailed route violations by round       11,908, 2,380, 2,221, 552, 360,
 =======================================  =================================
 
 The detailed router ran its first round in about 20 minutes and then one to
-two minutes a round. After the 48th round (6 violations, 20:46) its main
-thread worked alone for more than 25 minutes with no output, and the stage
-had not saved its database when this record was written.
+two minutes a round. In the 49th round, after 6 violations at 20:46, its main
+thread worked alone, with the workers idle, for 30 minutes with no output.
+The run was stopped, so the stage saved no database. The stage now ends the
+detailed route after 40 rounds, where the violations had stood at 8 since
+round 33, and keeps what is left for the final stage's report.
 
 4. Gate-level simulations on the R13 slice
 ==========================================

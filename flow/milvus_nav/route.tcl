@@ -87,10 +87,14 @@ write_db $out_dir/5_1_global_route.odb
 
 # The detailed router takes its layers from set_routing_layers. M8 is
 # taken out again, so that no repair can reach it.
+# The rounds stop at 40: in R15 the violations stood at 8 from round 33 and
+# at 6 from round 43, and the router's main thread then worked alone for more
+# than 25 minutes in round 49 without output or end.
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set route_drc_rounds_kept 40
 detailed_route -output_drc $report_dir/route_drc.rpt \
     -output_maze $out_dir/route_maze.log \
-    -droute_end_iter $route_drc_rounds -verbose 1
+    -droute_end_iter $route_drc_rounds_kept -verbose 1
 
 write_db $out_dir/5_route.odb
 
