@@ -87,7 +87,12 @@ are.
 =======
 
 - Lift the BIST select's case analysis in the global-route repair as well as
-  in the ECO, so that the routed database carries its buffer tree.
+  in the ECO, so that the routed database carries its buffer tree. This is
+  in ``route.tcl`` now (``af91f5d``). Global route of the R13 clock-tree
+  database with it, in a folder of its own and not detail-routed, gave 0
+  overflow, setup -2.6 ps and hold +3.3 ps after repair, and in the capture
+  mode, on placement parasitics, setup +18.8 ps and one pin over 320 ps of
+  slew (a scan SI pin at 431 ps).
 - Find the ECO's DRT-1231 (R13) and run its repair.
 - Feed the slice's top and bottom rows from an M6 strap at each edge, or
   keep the macro clock buffers out of them.
