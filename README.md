@@ -16,8 +16,9 @@ frozen at commit `13023f1` (specification, section 12.6). The slice has been
 routed with the M6 keep-out that the top needs, with no router violation,
 and signed off once more (R13, R14: `SIGNOFF FAIL`, 21 checks passed;
 routing, DRC and LVS pass; slack, electrical and IR drop are open in
-`signoff/pending`). The top has been placed, clocked and routed against the
-slice's clock-tree views (R15).
+`signoff/pending`). The top has been placed and clocked against the slice's
+clock-tree views, and its detailed route reached 6 violations before it
+stalled, so there is no routed top yet (R15).
 
 ## Targets and measured results
 
