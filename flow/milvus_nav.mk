@@ -8,9 +8,13 @@ TOP_OUT         := build/milvus_nav
 TOP_LOGS        := $(TOP_OUT)/logs
 TOP_STAMPS      := $(TOP_OUT)/stamps
 TOP_STANDIN     := $(TOP_OUT)/standin
-# The top is built against the slice's clock-tree-stage views and timed in
-# its final stage with the routed slice's views.
-TOP_SLICE_VIEWS ?= build/nav_slice/views_cts
+# The top is built against the routed slice's views. The slice's
+# clock-tree-stage views (TOP_SLICE_VIEWS=build/nav_slice/views_cts) let the
+# top start before the slice is routed, but their clock insertion is 13.2 ps
+# longer at SS and 6.4 ps at FF than the routed R13 slice's, so a top
+# balanced on them meets its final timing with that much less hold margin on
+# the slices' outputs. The final stage always reads the routed slice's views.
+TOP_SLICE_VIEWS ?= build/nav_slice/views
 TOP_FINAL_VIEWS ?= build/nav_slice/views
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -87,7 +91,8 @@ TOP_FP_INPUTS    := $(TOP_OUT)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/p
 TOP_PLACE_INPUTS := $(TOP_OUT)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/setup.tcl \
                     $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)
 TOP_CTS_INPUTS   := $(TOP_OUT)/3_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/setup.tcl \
-                    flow/lib/kit.tcl flow/lib/clock.tcl flow/lib/names.tcl $(TOP_SDC_FILES)
+                    flow/lib/kit.tcl flow/lib/clock.tcl flow/lib/names.tcl flow/scan/reorder.tcl \
+                    $(TOP_OUT)/scan_chains.rpt $(TOP_SDC_FILES)
 TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
 TOP_FINAL_INPUTS := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
                     $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)

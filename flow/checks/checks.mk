@@ -49,8 +49,14 @@ else
   CHECK_PREPARE       := true
 endif
 
+# The top's chains are reordered by clock leaf in its clock tree stage, which
+# writes scan_chains_cts.rpt; a stitched database before it follows the
+# stitcher's report.
 CHECK_SLICE_SCAN ?= build/nav_slice/scan_chains.rpt
-CHECK_TOP_SCAN   ?= build/milvus_nav/scan_chains.rpt
+ifeq ($(CHECK_STAGE),interim)
+  CHECK_TOP_SCAN ?= $(if $(filter %/3_scan.odb,$(CHECK_INTERIM_TOP_ODB)),build/milvus_nav/scan_chains.rpt,build/milvus_nav/scan_chains_cts.rpt)
+endif
+CHECK_TOP_SCAN   ?= build/milvus_nav/scan_chains_cts.rpt
 
 # Sessions and logs of one set of views
 CHECK_RUN ?= $(CHECK_FIGURES)/run

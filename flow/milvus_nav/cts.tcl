@@ -246,6 +246,22 @@ foreach inst $tree_insts {
 }
 set_dont_touch [lmap inst $tree_insts {get_cells [$inst getName]}]
 set_dont_touch [lmap net $tree_nets {get_nets [$net getName]}]
+
+# ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+# The top's own chains (scan ports 16 to 23) were stitched by placement. A
+# shift hop between leaves shares only the tree's upper levels, and with the
+# derates on the rest it misses hold at FF: in R15 such hops were 1,127 of
+# the 1,453 hold endpoints before repair. Each segment is walked again with
+# hops between leaves counted 5 um longer (flow/scan/reorder.tcl, which gives
+# the trade-off against chain wire). The chain report with the new order is
+# scan_chains_cts.rpt.
+source [file join [file dirname [info script]] .. scan reorder.tcl]
+set reorder [scan_reorder_by_leaf {16 17 18 19 20 21 22 23} \
+    $out_dir/scan_chains.rpt $out_dir/scan_chains_cts.rpt]
+puts "Scan reorder by leaf: $reorder"
 write_db $out_dir/4_1_tree.odb
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 FINAL_SLICE_NETLIST ?= build/nav_slice/6_final.v
 FINAL_TOP_NETLIST   ?= build/milvus_nav/6_final.v
 FINAL_SLICE_CHAINS  ?= build/nav_slice/scan_chains.rpt
-FINAL_TOP_CHAINS    ?= build/milvus_nav/scan_chains.rpt
+FINAL_TOP_CHAINS    ?= build/milvus_nav/scan_chains_cts.rpt
 FINAL_OUT           ?= build/final_sims
 FINAL_MODELS        := $(FINAL_OUT)/models/asap7_cells.v
 FINAL_JOBS          ?= 2
