@@ -10,10 +10,11 @@ TOP_STAMPS      := $(TOP_OUT)/stamps
 TOP_STANDIN     := $(TOP_OUT)/standin
 # The top is built against the routed slice's views. The slice's
 # clock-tree-stage views (TOP_SLICE_VIEWS=build/nav_slice/views_cts) let the
-# top start before the slice is routed, but their clock insertion is 13.2 ps
-# longer at SS and 6.4 ps at FF than the routed R13 slice's, so a top
-# balanced on them meets its final timing with that much less hold margin on
-# the slices' outputs. The final stage always reads the routed slice's views.
+# top start before the slice is routed, but their clock insertion differs
+# from the routed slice's: 13.2 ps longer at SS than R13's, 16.0 ps shorter
+# at FF than R16's, from the same tree. A top balanced on them meets the
+# routed slice with that error in its boundary timing. The final stage
+# always reads the routed slice's views.
 TOP_SLICE_VIEWS ?= build/nav_slice/views
 TOP_FINAL_VIEWS ?= build/nav_slice/views
 

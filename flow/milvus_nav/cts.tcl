@@ -57,9 +57,21 @@ foreach name $slices {
 # no layout for its chosen cell (CTS-0118). Levels are balanced, since the
 # gates' own shallow tree otherwise clocks their registers up to 200 ps
 # apart from the ungated ones.
+#
+# Leaf clusters may span 80 um here, against cts_cluster_diameter (40 um) in
+# the setup. The top's registers lie in the spine and the row channels, and
+# with 40 um clusters on the R16 slice views the builder hung leaves of the
+# east channel under a branch in the west channel, up to 250 um away, whose
+# wires repair_clock_nets then buffered: 14 leaves came out 80 to 120 ps
+# after the register mean and setup missed by 56.5 ps at SS after repair
+# (hold buffers 2,205). With 80 um clusters, on the same placement: setup
+# +6.8 ps, hold -1.0 ps at FF, 1,985 hold buffers. Building without
+# repair_clock_nets (-65.3 ps) or with -distance_between_buffers 100
+# (-87.0 ps) was worse; -obstruction_aware is the default.
+set cts_top_cluster_diameter 80
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -balance_levels -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_max_diameter $cts_top_cluster_diameter \
     -dont_use_dummy_load -repair_clock_nets
 
 # As in the slice, the tree builder clocks the clock gates from a shallow
@@ -307,9 +319,21 @@ foreach name $slices {
 puts "Scan hops buffered: $hop_count"
 estimate_parasitics -placement
 
-# Other long nets that no slew limit reaches are buffered by length.
+# Other long nets that no slew limit reaches are buffered by length. The
+# clock nets, built and balanced by now, are held out of this repair.
+set clock_nets_held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend clock_nets_held $net
+    }
+}
+puts "Clock nets held out of repair_design: [llength $clock_nets_held]"
 set repair_max_wire 150
 repair_design -max_wire_length $repair_max_wire
+foreach net $clock_nets_held {
+    $net setDoNotTouch 0
+}
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 
 # scan_en is released for hold repair so that the shift paths, which the
