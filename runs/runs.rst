@@ -28,6 +28,7 @@ R12   slice with the M6 keep-out, stopped     DRT         -88.3     -3,489.4    
 R13   slice with the keep-out, frozen RTL     final       -40.1     -221.3      +2.0        0       0      8,662          r13_slice_keepout_route
 R14   slice sign-off on R13                   sign-off    -824.0    --          +2.0        --      0      8,662          r14_slice_signoff
 R15   top on the slice's tree-stage views     DRT         +8.4      0           -3.7        931     6      3,492          r15_top_route
+R16   slice rerouted, BIST select repaired    final       -10.5     -13.6       -4.5        0       0      8,653          r16_slice_bist_select_route
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
