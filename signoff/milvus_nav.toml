@@ -134,6 +134,32 @@ reason = "test_mode passes each reset pin straight through its reset_sync, and t
 # Scan and power
 # -----------------------------------------------------------------------------
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice0.scan_in"]
+modes  = ["func", "capture", "mbist", "tap"]
+reason = "scan_in[0] to [15] feed only u_slice0's scan_in pins, which inside the slice load only the SI pin of each chain's first flop; SI is selected by scan_en, which these modes hold at 0, so the path carries no data outside shift (Milvus-NAV specification, section 10.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "qc_data[82]", "qc_data[83]", "qc_data[84]", "qc_data[85]", "qc_data[86]",
+    "qc_data[87]", "qc_data[88]", "qc_data[89]", "qc_data[90]", "qc_data[91]",
+    "qc_data[92]", "qc_data[93]", "qc_data[94]", "qc_data[95]", "qc_data[96]",
+    "qc_data[97]", "qc_data[98]", "qc_data[99]", "qc_data[100]",
+    "qc_data[101]", "qc_data[102]", "qc_data[103]", "qc_data[104]",
+    "qc_data[105]", "qc_data[106]", "qc_data[107]", "qc_data[108]",
+    "qc_data[109]", "qc_data[110]", "qc_data[111]", "qc_data[112]",
+    "qc_data[113]", "qc_data[114]", "qc_data[115]", "qc_data[116]",
+    "qc_data[117]", "qc_data[118]", "qc_data[119]", "qc_data[120]",
+    "qc_data[121]", "qc_data[122]", "qc_data[123]", "qc_data[124]",
+    "qc_data[125]", "qc_data[126]", "qc_data[127]", "etf_data[57]",
+    "etf_data[58]", "etf_data[59]", "etf_data[60]", "etf_data[61]",
+    "etf_data[62]", "etf_data[63]", "apb_paddr[0]", "apb_paddr[1]"
+]
+reason = "reserved and ignored bits: quote change word bits 127 to 82 and ETF quote word bits 63 to 57 (specification, sections 2.1 and 2.2), and the APB byte offset, which the map ignores (specification, section 7.2)"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
@@ -141,7 +167,7 @@ reason = "lockup latches (DLLx1) sit where a top chain passes from pclk flops to
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage  = "layout"
 reason = "the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 

@@ -40,7 +40,29 @@ puts "Nets renamed apart from an instance of the same name: $renamed"
 # ----------------------------------------------------------------------------
 
 filler_placement $route_filler_masters
+# The clock tree stage marks its own buffers do-not-touch, and global_connect
+# skips such cells (ODB-0383): in the first R17 final, 34 supply pins of the
+# slice tree, its delay buffers and the register tree's head were on no net.
+set untouched 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr untouched
+    }
+}
+puts "Cells released from do-not-touch before global_connect: $untouched"
 global_connect
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating] > 0} {
+    error "[llength $floating] supply pins on no net: [lrange $floating 0 9]"
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
