@@ -235,11 +235,21 @@ eco-nav_slice: $(SLICE_OUT)/5_3_eco.odb
 $(SLICE_STAMPS)/eco.sha: slice-force $(SLICE_OUT)/5_route.odb
 	$(call slice_stamp,$(SLICE_ECO_INPUTS),$(SLICE_OPENROAD_VERSION))
 
+# The ECO exits with status 3 when its detailed route finds a pin without
+# an access point (eco.tcl says how each further attempt differs).
 $(SLICE_OUT)/5_3_eco.odb: $(SLICE_STAMPS)/eco.sha
 	@mkdir -p $(SLICE_LOGS)
-	$(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
-	    $(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl > $(SLICE_LOGS)/5_3_eco.log 2>&1 \
-	    || { tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1; }
+	@rm -f $(SLICE_OUT)/5_3_eco_pins.txt
+	@for attempt in 1 2 3; do \
+	    echo "eco attempt $$attempt"; \
+	    $(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) ECO_ATTEMPT=$$attempt \
+	        $(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl > $(SLICE_LOGS)/5_3_eco_$$attempt.log 2>&1; \
+	    status=$$?; cp $(SLICE_LOGS)/5_3_eco_$$attempt.log $(SLICE_LOGS)/5_3_eco.log; \
+	    sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	        $(SLICE_LOGS)/5_3_eco_$$attempt.log >> $(SLICE_OUT)/5_3_eco_pins.txt; \
+	    [ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1; fi
 	@head -2 $(SLICE_OUT)/reports/eco_timing.rpt
 	@head -2 $(SLICE_OUT)/reports/eco_hold.rpt
 

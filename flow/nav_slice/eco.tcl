@@ -12,12 +12,17 @@ set setup_margin      3
 set hold_margin       6
 set drt_end_iteration 64
 
-# The repair is off. Its detailed route stops with DRT-1231, no access point
-# on u_ingress.entry_data[390]_reg/D, in the second round after legalizing
-# the new cells beside their locked neighbours, with or without a free site
-# beside each new cell. The routed database then goes to the final stage as
-# it is.
-set eco_repair 0
+# The detailed route of an ECO can stop with DRT-1231, no access point on a
+# pin of a net that the repair did not touch (R13: u_ingress.entry_data[390]_reg/D,
+# in its second round; R18: u_egress.entry_word[949]_reg/SE). The stage then
+# exits with status 3, the make recipe takes the pins that the router names
+# in the log into 5_3_eco_pins.txt and runs the stage again from the routed
+# database: those pins' nets lose their wires as well (R18 then routed to 0
+# violations), and once a second attempt has stopped the same way every
+# signal net loses its wires and is routed again along its guides.
+set eco_repair 1
+set eco_pins_file [file join $flow_build 5_3_eco_pins.txt]
+set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 
 file mkdir [file join $flow_build logs]
 exec env EXTRACT_ODB=[file join $flow_build 5_route.odb] \
@@ -126,18 +131,54 @@ if {$eco_repair} {
             }
         }
     }
+    # Nets of the pins that an earlier attempt found no access point on
+    set named_pins {}
+    if {[file exists $eco_pins_file]} {
+        set channel [open $eco_pins_file]
+        set named_pins [lsort -unique [split [string trim [read $channel]] "\n"]]
+        close $channel
+    }
+    foreach pin $named_pins {
+        if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+            error "eco: cannot read pin $pin from $eco_pins_file"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            puts "FLOW eco: $pin from $eco_pins_file names no instance"
+            continue
+        }
+        set net [[$inst findITerm $term_name] getNet]
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+    if {$eco_attempt >= 3} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "FLOW eco: [dict size $touched] nets lose their wires"
+    puts "FLOW eco: attempt $eco_attempt, [llength $named_pins] pins named before, [dict size $touched] nets lose their wires"
     global_route -end_incremental -allow_congestion \
         -congestion_report_file [file join $flow_reports eco_congestion.rpt]
 
     flow_step detailed_route
-    detailed_route -droute_end_iter $drt_end_iteration \
-        -output_drc [file join $flow_reports eco_drc.rpt] -verbose 1
+    # The router names the pin in its log only; the make recipe takes it
+    # from there into 5_3_eco_pins.txt.
+    if {[catch {detailed_route -droute_end_iter $drt_end_iteration \
+                    -output_drc [file join $flow_reports eco_drc.rpt] -verbose 1} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        puts "FLOW eco: detailed route stopped on attempt $eco_attempt: $message"
+        exit 3
+    }
     check_antennas -report_file [file join $flow_reports eco_antennas.rpt]
 }
 flow_save 5_3_eco.odb
