@@ -89,7 +89,8 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        either level (9, 10.1).
      - ``signoff run --early`` in shift and capture, and
        ``flow/check_floorplan.tcl`` (scan enables of the placed slice). The
-       scan shift simulation on the final netlist has not been run.
+       scan shift simulation on the final netlists passes (24 channels,
+       R17).
    * - DR-08
      - After a flag stall of over 64 cycles every dirty fund took a lane read
        in turn, and the quote link stopped.
@@ -114,8 +115,8 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - The budget is counted from the falling edge (``-clock_fall``) with a
        written reason (12.2).
      - ``bist`` and ``reset_tap``: monitors that TDO changes only on the
-       falling edge of ``tck``. Sign-off timing of ``tdo`` in every mode (not
-       yet run).
+       falling edge of ``tck``. Sign-off timing of the top in every mode ran
+       in R17 with the top's timing still open, so this stays open.
    * - DR-11
      - The compare unit had 6,500 cells for three times a lane's
        partial-product bits, and a 31,000-cell slice would make one lane the
@@ -147,9 +148,11 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - major
      - An equal-length tree from a root at mid-spine, with the row taps
        within 20 ps (11.3, 12.3).
-     - Skew script on flat timing (``make check-skew``), not yet run on a
-       routed top. On trial views of the slice the top's tree put the eight
-       slice clock pins within 0.2 ps of each other at SS (R10).
+     - Skew script on flat timing (``make check-skew``) on the routed top
+       with extracted parasitics of both levels (R17): the eight slice clock
+       pins within 9.2 ps at SS and 8.1 ps at FF, inside the 20 ps; but the
+       registers over the whole chip spread 140.6 ps at SS and 103.9 ps at FF
+       against the 100 ps budget, so the finding stays open.
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -160,8 +163,10 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - ``workload`` prints the peak window, and sign-off power and IR of the
        slice were computed over it, 7,377 to 15,580 ns: 32.3 mW a slice
        with the specification's macro power, against the plan's 15 mW, and
-       0.72% drop against the slice's 0.5% share (R14). The top's power and
-       IR with its bumps as sources have not yet been run.
+       0.72% drop against the slice's 0.5% share (R14, R16). The top's
+       power over the same window is 265.4 mW with its eight slices, and its
+       IR drop from the bumps is 15.9% on VDD against 1.9% (R17), so the
+       finding stays open.
    * - C1
      - ``trst_n`` asserted with ``tck`` stopped left a synchronously reset TAP
        in Shift-DR with the start register at 1.
@@ -219,10 +224,9 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
-checks come from the flow's runs. The top's slice clock pins arrive within
-0.1 ps of each other on the slice's clock-tree views (R15). The top's final
-netlist, the scan shift simulation on it, the skew script on flat timing and
-sign-off timing of ``tdo`` have not yet been run, so DR-07, DR-10, DR-14 and
-DR-15 stay open until they have. In the routed slice, hold buffers take 3.42%
-of the cell area (R13); at the top they take 8.84% after its clock tree
-(R15), over the 8% budget.
+checks come from the flow's runs. Both levels now have a final netlist and
+GDS (R16, R17). On the final netlists the scan shift, reset and BIST
+simulations pass, the chains trace as reported, and hold buffers take 3.28%
+of the slice's cell area and 4.33% of the top's (R17). The top's timing,
+whole-chip skew and IR drop are open (R17), so DR-10, DR-14 and DR-15 stay
+open.

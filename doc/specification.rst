@@ -778,7 +778,11 @@ Each slice has 16 chains whose lengths differ by at most 4 flops, stitched in
 placement order. Each slice chain ends in a lockup latch (``DLLx1``, open
 while ``clk`` is low). The top has 8 chains of its own flops. Each starts with
 its share of the ``pclk`` flops, passes a lockup latch clocked by ``pclk``, and
-continues through ``clk`` flops to its output. The 24 scan channels are given
+continues through ``clk`` flops to its output. Once the top's clock tree is
+built, each of its chain segments is walked again so that a shift hop to a
+flop of another clock leaf counts 5 um longer than it is; this keeps most hops
+on one leaf, whose shared tree leaves little skew for hold at FF, and keeps
+each segment's flops, first net and last flop. The 24 scan channels are given
 below.
 
 =============  ==================  ======================================================  ===================
@@ -967,8 +971,12 @@ the clock pins of the row's two slices. The row taps are held within 20 ps of
 each other, since up to 80 ps of the 100 ps hierarchy budget is spent inside a
 slice. The top balances its own flops against each slice's insertion delay as
 the slice's timing view states it. The top is placed, clocked and routed
-against the views of the slice's clock tree stage, which exist before the
-slice is routed, and its final timing reads the routed slice's views.
+against the routed slice's views. The views of the slice's clock tree stage
+exist before the slice is routed and let the top start early, but their
+insertion differs from the routed slice's by up to 16 ps (R16), so a top
+built on them is not balanced for sign-off. The top's register tree uses
+leaf clusters of up to 80 um, since its registers lie in the narrow spine
+and row channels (R17).
 ``pclk`` and ``tck`` have small trees of their own at the top edge.
 
 Inside the slice, the tree builder's tree is changed in two ways. Each macro

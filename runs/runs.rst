@@ -29,6 +29,8 @@ R13   slice with the keep-out, frozen RTL     final       -40.1     -221.3      
 R14   slice sign-off on R13                   sign-off    -824.0    --          +2.0        --      0      8,662          r14_slice_signoff
 R15   top on the slice's tree-stage views     DRT         +8.4      0           -3.7        931     6      3,492          r15_top_route
 R16   slice rerouted, BIST select repaired    final       -10.5     -13.6       -4.5        0       0      8,653          r16_slice_bist_select_route
+R17   top routed on routed slice views        final       -61.9     -814.1      -40.0       1,430   5      3,340          r17_top_route_signoff
+R18   slice ECO with pin-access retry         ECO         +9.3      0           +6.6        --      0      --             r18_slice_eco
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -37,4 +39,6 @@ the router's after four rounds, when it was stopped. R14's WNS is the capture
 mode's, through the unbuffered BIST select (func: -40.1 ps), and its DRC count
 is the deck's judged markers. R15's timing is after the clock tree, with the
 global-route overflow kept for the detailed router, whose count is the
-router's.
+router's. R17's timing is sign-off's (TNS is flat timing's
+at SS), and its DRC count is the router's; R18 ran in a folder of its own and
+is not signed off.

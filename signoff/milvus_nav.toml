@@ -167,7 +167,7 @@ reason = "lockup latches (DLLx1) sit where a top chain passes from pclk flops to
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 

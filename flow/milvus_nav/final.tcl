@@ -69,6 +69,13 @@ check_placement -verbose
 # Extraction
 # ----------------------------------------------------------------------------
 
+# extract_parasitics drops the router's patches, so the database and the
+# DEF are written first. In the first R17 sign-off, without the patches, the
+# routing check counted 10,302 Min_Area markers on M2 alone and the deck
+# 16,154 V1 enclosure markers.
+write_db  $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+
 # The kit has one set of extraction rules, which serves both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -81,8 +88,6 @@ foreach corner {slow fast} {
 # Output
 # ----------------------------------------------------------------------------
 
-write_db  $out_dir/6_final.odb
-write_def $out_dir/6_final.def
 
 # Physical-only cells have no timing view and stay out of the netlist.
 set physical {}

@@ -9,67 +9,79 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed slice, run R13](runs/img/nav_slice_route_r13.png)
+![Routed top, run R17](runs/img/milvus_nav_final_r17.png)
 
 The design is in its second milestone and is not signed off. The RTL is
-frozen at commit `13023f1` (specification, section 12.6). The slice has been
-routed with the M6 keep-out that the top needs, with no router violation,
-and signed off once more (R13, R14: `SIGNOFF FAIL`, 21 checks passed;
-routing, DRC and LVS pass; slack, electrical and IR drop are open in
-`signoff/pending`). The top has been placed and clocked against the slice's
-clock-tree views, and its detailed route reached 6 violations before it
-stalled, so there is no routed top yet (R15).
+frozen at commit `13023f1` (specification, section 12.6). Both levels now have
+a routed database and GDS. The slice was routed again with its BIST select
+repaired (R16: `SIGNOFF FAIL`, 23 checks passed; slack, electrical and IR drop
+open, clock-pin slew failed on two pins). The top was placed, clocked and
+routed against the routed slice's views and signed off for the first time
+(R17: `SIGNOFF FAIL`); its detailed route ended with 5 violations, and its
+timing, skew and IR drop are far from closed (DRC passes). The slice's ECO stage now repairs
+the routed slice (R18, in a folder of its own: setup +9.3 ps, hold +6.6 ps);
+R16 and R17 were built without it.
 
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`
 (`runs/runs.rst` is the table). The bench, coverage and mutant figures are
-from sign-off run R14 on the slice configuration (the bench tests each slice
-where it stands in the top). Macro timing and power rest on the kit's
+from the sign-off runs R16 (slice configuration; the bench tests each slice
+where it stands in the top) and R17 (top). Macro timing and power rest on the kit's
 typical-only SRAM views, so every such figure is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Member updates per slice per 1,000 cycles | at least 1,900 | 1,977.3 | R14, bench `workload` |
-| Quote changes accepted per 1,000 cycles | at least 950 | 988.6 | R14, bench `workload` |
-| Latency, quote change to first flag | at most 24 cycles | 18 | R14, bench `latency` |
-| Setup at SS, slice | 0 ps in every mode | -40.1 ps WNS, -221.3 ps TNS in func and mbist; -824.0 ps in capture through the unbuffered BIST select | R13, R14 |
-| Hold at FF, slice | 0 ps in every mode | +2.0 ps | R13, R14 |
-| Setup and hold, top | 0 ps in every mode | +8.4 ps setup at SS, -3.7 ps hold at FF after its tree, on the slice's tree-stage views; not routed to the end | R15 |
-| Skew inside a slice | at most 80 ps | 45.6 ps (sign-off `clocks`); port registers within 24.7 ps of the mean | R14 |
-| Row taps of the top's tree | within 20 ps | 0.1 ps at SS; slice latency 538.7 ps against the top registers' mean of 539.0 ps, on the slice's tree-stage views | R15 |
-| Skew through the hierarchy | at most 100 ps | not measured (`make check-skew` needs the routed top) | |
-| Hold buffers | under 8% of cell area | slice 3.42% (4,067 buffers); top 8.84% after its tree (4,233 buffers), over budget | R13, R15 |
-| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R13, R15 |
-| Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,501 routed | R14 |
-| Top's own cells | 14,000 (estimate) | 15,343 | R6 synthesis |
-| Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.7% routed | R13, R14 |
-| Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15 |
-| Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R13, R14 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623; every chain shifts with the R13 slice netlist in the stitched top (24 channels, 3,418 cycles) | R13, R15, `make scan-sim-final` |
-| BIST | March C- on all 72 macros through the TAP | passes with the R13 slice netlist in all eight slices of the stitched top: done 2,773 clk cycles after start, no macro failing | R15, `make bist-sim-final` |
-| Reset | no control output unknown after reset (four-state) | passes with the R13 slice netlist in the stitched top, 1,451 ns simulated | R15, `make reset-sim-final` |
-| Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R14 (slice), CI |
-| Coverage | 90% lines and branches | passed | R14, CI |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS at 32.3 mW; the top has not run | R14 |
-| Power, one slice at peak | 15 mW (estimate) | 32.3 mW, of which 7.7 mW macros | R14 |
+| Member updates per slice per 1,000 cycles | at least 1,900 | 1,977.3 | R16, R17, bench `workload` |
+| Quote changes accepted per 1,000 cycles | at least 950 | 988.6 | R16, R17, bench `workload` |
+| Latency, quote change to first flag | at most 24 cycles | 18 | R16, R17, bench `latency` |
+| Setup at SS, slice | 0 ps in every mode | -10.5 ps WNS, -13.6 ps TNS in func, capture and mbist (capture was -824.0 ps in R14); +9.3 ps after the ECO stage, not yet signed off | R16, R18 |
+| Hold at FF, slice | 0 ps in every mode | -4.5 ps (one endpoint); +6.6 ps after the ECO stage, not yet signed off | R16, R18 |
+| Setup and hold, top | 0 ps in every mode | setup -61.9 ps at SS (24 endpoints, clock-gate enables of `u_fx`), hold -40.0 ps at FF (615 endpoints, mostly scan SI pins); flat through the slices the same | R17, `make check-flat-sta` |
+| Skew inside a slice | at most 80 ps | 47.2 ps (sign-off `clocks`), port registers within 28.9 ps of the mean; 41.1 ps at SS and 45.5 ps at FF in the flat top | R16, R17 |
+| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 9.2 ps at SS and 8.1 ps at FF (flat, extracted) | R17, `make check-skew` |
+| Skew through the hierarchy | at most 100 ps | 140.6 ps at SS, 103.9 ps at FF over all 55,441 registers, over budget | R17, `make check-skew` |
+| Hold buffers | under 8% of cell area | slice 3.28% (3,890 buffers), top 4.33% (1,985 buffers) | R16, R17, `make check-physical` |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R16, R17 |
+| Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,336 routed | R16 |
+| Top's own cells | 14,000 (estimate) | 15,369 synthesized, 18,995 routed | R17 |
+| Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R16 |
+| Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
+| Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16 |
+| Top routing | no overflow, no DRC marker | 1,430 cells of global-route overflow (M7 793, M6 579); 5 router violations left after 40 rounds (4 spacing, 1 short of VDD); DRC 0 judged markers | R17 |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R17, `make check-chains scan-sim-final` |
+| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R17, `make bist-sim-final` |
+| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R17, `make reset-sim-final` |
+| Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R16, R17, CI |
+| Coverage | 90% lines and branches | passed | R16, R17, CI |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 15.9% on VDD and 11.9% on VSS from the bumps | R16, R17 |
+| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros in R14); 265.4 mW for the top with its eight slices | R14, R16, R17 |
 
 ## Open items
 
-- Slice setup misses by 40.1 ps on the configuration read path after
-  extraction, and by 824 ps in the capture mode through the BIST select,
-  whose net is not buffered because only the ECO stage lifts its case
-  analysis, and the ECO's detailed route stops with DRT-1231 (R13, R14).
-- Slice IR drop is 0.72% against 0.5%, worst in the top rows at the macro
-  clock buffers (R14).
-- The top has no routed database yet: its global route kept 931 cells of
-  overflow (M7 over the slices' inner ends in the middle rows), and its
-  detailed route reached 6 violations after 48 rounds and then stalled
-  (R15). Its final stage, GDS, views and `signoff run` have not run.
-- The top's hold buffers take 8.84% of its cell area after the tree, over
-  the 8% budget, mostly on scan shift paths between its own flops (R15).
-- Flat timing and skew through the hierarchy need the top's final netlist
-  and have not run.
+Each is a row of `signoff/pending` with its figure.
+
+- Top timing: setup -61.9 ps at SS and hold -40.0 ps at FF after routing
+  (R17). The placement estimate after the tree met setup; the global route's
+  parasitics showed the misses, and the top's route stage has no repair on
+  them yet. Such a repair, tried on R17's tree database in a folder of its
+  own, reached setup +0.3 ps and hold -38.5 ps; its hold repair stopped short
+  (R17, not committed).
+- Top skew: 140.6 ps at SS over all registers against 100 ps; clock-pin slew
+  up to 223.6 ps on 402 pins of `u_flag_merge` (R17).
+- Top IR drop: 15.9% on VDD from the bumps, worst at clock buffers in the row
+  channels (R17); the grid's feed of the channels has not been examined.
+- Top routing: 5 router violations (one a short of VDD) left after the 40
+  rounds, and 1,430 cells of global-route overflow, mostly M7 and M6 at the
+  slices' inner ends (R17).
+- Top `rtl`: 182 registers not matched to the RTL, not yet examined; `equiv`
+  and `rtl` both list the slices' scan inputs, which the RTL ties to 0.
+- Slice: setup -10.5 ps, hold -4.5 ps, 22 to 32 pins over the slew limit and
+  two clock pins over 60 ps in R16; the ECO stage that repairs them routed to
+  0 violations in R18 (setup +9.3 ps, hold +6.6 ps) and runs in the next
+  build. IR drop 0.72% against 0.5% at the macro clock buffers.
+- `make signoff` has not run end to end in one go; its stages ran as
+  recorded in R16 to R18.
 - Two mutants survive with reasons given in R7.
 
 ## Tools
@@ -97,14 +109,16 @@ clean clone of commit `0b5c0d6`, beside other runs.
 
 builds both levels to GDS and their hand-off views, runs `signoff run` on
 `nav_slice` and then on `milvus_nav`, and then the project's own checks. The
-top is built against the slice's clock-tree-stage views
-(`build/nav_slice/views_cts`), so it does not wait for the slice's routing,
-and its final stage and sign-off read the routed slice's views. Power reads
-copies of the macro Liberty without the kit's placeholder power
+top is built against the routed slice's views (`build/nav_slice/views`); the
+slice's clock-tree-stage views (`TOP_SLICE_VIEWS=build/nav_slice/views_cts`)
+let it start earlier but are not balanced for sign-off. Power reads copies of
+the macro Liberty without the kit's placeholder power
 (`make macro-power-libs`), and `make check-sources-milvus_nav` holds the
 committed bump feed points (`signoff/milvus_nav_sources.toml`) to the
-floorplan's. `make signoff` has not yet run end to end in one go; its stages
-ran as recorded in R13 to R15. The own checks cover what `signoff` does not:
+floorplan's. The top's chains are reordered by clock leaf in its clock tree
+stage, which writes `scan_chains_cts.rpt` for the checks and simulations.
+`make signoff` has not yet run end to end in one go; its stages ran as
+recorded in R16 to R18. The own checks cover what `signoff` does not:
 
 | Target | What it checks |
 |---|---|
