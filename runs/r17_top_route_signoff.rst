@@ -172,3 +172,7 @@ Listed in ``signoff/pending`` with their figures.
   buffers; its hold repair stopped short (RSZ-0066). Not committed.
 - The 5 router violations, and the routing check's corner-spacing markers.
 - Chip-wide skew over 100 ps.
+- IR drop from the bumps: the worst VDD node drops 15.9%, about 100 nodes
+  more than 13%, and half of all 137,250 nodes more than 1.49%, so there are
+  local hot spots (the worst at clock buffers in the west row channels) on
+  top of a general level near the 1.9% limit. Not yet examined further.

@@ -100,8 +100,8 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 20 min 8 s on a
-clean clone of commit `0b5c0d6`, beside other runs.
+levels, and the floorplan checks of both levels. It took 17 min 59 s on a
+clean clone of commit `e67351e`.
 
 ## Sign-off
 
