@@ -126,6 +126,20 @@ def swap_slice_bits(arguments):
     print(f"bad_inputs: scan_in{arguments.bits} of {arguments.instance} swapped")
 
 
+def tap_scan_input(arguments):
+    text = read(arguments.input)
+    found = re.search(r"(?m)^\s*(?:AND2x2|NAND2xp5|NOR2xp33|OR2x2)_ASAP7_75t_\w+\s+\S+\s*\(", text)
+    if not found:
+        raise CheckError(f"{arguments.input} has no two-input gate to tap")
+    end = text.index(";", found.end())
+    statement = text[found.start():end]
+    tapped = re.sub(r"\.A\([^()]*\)", f".A(scan_in[{arguments.port}])", statement, count=1)
+    if tapped == statement:
+        raise CheckError("the chosen gate has no A connection")
+    write(arguments.output, text[:found.start()] + tapped + text[end:])
+    print(f"bad_inputs: scan_in[{arguments.port}] drives {statement.split()[1]}/A")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Damaged copies of the views")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -149,6 +163,10 @@ def main():
     command.add_argument("--instance", default="u_slice3")
     command.add_argument("--bits", type=int, nargs=2, default=[4, 5])
     command.set_defaults(run=swap_slice_bits)
+
+    command = commands.add_parser("tap-scan-input", help="give a scan input a functional load")
+    command.add_argument("--port", type=int, default=16)
+    command.set_defaults(run=tap_scan_input)
 
     for command in commands.choices.values():
         command.add_argument("input")

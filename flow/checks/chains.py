@@ -226,6 +226,35 @@ def scan_targets(module, net):
     return targets
 
 
+def other_loads(module, start_bit):
+    """Pins other than scan inputs that a scan input port reaches through
+    buffers and inverters."""
+    loads = []
+    queue = [module.find(start_bit)]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in module.pins.get(net, []):
+            if instance is None:
+                continue
+            master = module.instances[instance][0]
+            if FLOP.match(master) and pin == "SI" or LOCKUP.match(master) and pin == "D":
+                continue
+            if master == "nav_slice" and pin.startswith("scan_in["):
+                continue
+            if PASS_THROUGH.match(master):
+                if pin == "A":
+                    following = module.nets.get((instance, "Y"))
+                    if following is not None:
+                        queue.append(following)
+                continue
+            loads.append(f"{instance}/{pin}")
+    return loads
+
+
 def trace(module, start_bit):
     """Elements from an input port bit to the output port bit that ends it."""
     elements = []
@@ -366,6 +395,14 @@ def check_level(verdict, label, module, ports, report, end_rule):
             f"{len(traced)} of {len(ports)} run from scan_in[k] to scan_out[k]")
     for message in broken[:4]:
         print(f"       {message}")
+
+    # Outside shift the constraints hold the paths from scan_in false, which
+    # stands only while each port loads nothing but scan pins (SE is scan_en).
+    tapped = {port: other_loads(module, f"scan_in[{port}]") for port in ports}
+    tapped = {port: loads for port, loads in tapped.items() if loads}
+    verdict(not tapped, f"{label} scan inputs",
+            f"{len(ports) - len(tapped)} of {len(ports)} load only scan pins"
+            + (f", scan_in[{next(iter(tapped))}] also {tapped[next(iter(tapped))][:3]}" if tapped else ""))
     if not traced:
         return traced
 
@@ -476,6 +513,11 @@ def main():
             wrong.append(f"channel {channel} runs through slice chain {channel}, which is broken")
             continue
         lengths[channel] = len(slices) * slice_lengths[channel]
+    tapped = {channel: other_loads(top_module, f"scan_in[{channel}]") for channel in range(SLICE_CHAINS)}
+    tapped = {channel: loads for channel, loads in tapped.items() if loads}
+    verdict(not tapped, "channel scan inputs",
+            f"{SLICE_CHAINS - len(tapped)} of {SLICE_CHAINS} load only scan pins"
+            + (f", scan_in[{next(iter(tapped))}] also {tapped[next(iter(tapped))][:3]}" if tapped else ""))
     verdict(not wrong, "channels",
             f"{len(lengths)} of {SLICE_CHAINS} run through chain k of "
             f"{slices[0] if slices else '-'} to {slices[-1] if slices else '-'} in order")

@@ -277,7 +277,7 @@ selftest-physical:
 	    CHECK_TOP_ODB=$(CHECK_BAD)/bad_top.odb,FAIL nav_slice macros)
 
 # Two slice flops trade scan inputs, and u_slice3 takes scan_in[4] and [5]
-# the wrong way round
+# the wrong way round; then scan_in[16] also drives a gate of the top
 selftest-chains:
 	@$(CHECK_PREPARE)
 	$(call check_inputs,selftest-chains,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SLICE_SCAN))
@@ -288,3 +288,6 @@ selftest-chains:
 	    $(CHECK_TOP_NETLIST) $(CHECK_BAD)/swapped_top.v
 	$(call check_expect_failure,check-chains,CHECK_SLICE_NETLIST=$(CHECK_BAD)/swapped_slice.v \
 	    CHECK_TOP_NETLIST=$(CHECK_BAD)/swapped_top.v,FAIL channels)
+	$(CHECK_PYTHON) flow/checks/bad_inputs.py tap-scan-input --port 16 \
+	    $(CHECK_TOP_NETLIST) $(CHECK_BAD)/tapped_top.v
+	$(call check_expect_failure,check-chains,CHECK_TOP_NETLIST=$(CHECK_BAD)/tapped_top.v,FAIL top scan inputs)
