@@ -82,8 +82,16 @@ if {$sdc_mode eq "shift"} {
 # scan ports are unconnected and there is no path to cut.
 if {$sdc_mode ne "shift" && [llength [all_registers -level_sensitive]]} {
     set_false_path -to [get_ports scan_out*]
-    set_false_path -from [get_ports scan_in*]
+    set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
     set_false_path -through [get_pins u_slice*/scan_out*]
+
+    # The top's chains (scan_in[16] to [23]) start on pclk flops, so their
+    # ports cross from the clk budget to pclk. A crossing needs a bound, and
+    # these take one pclk period, the capturing clock's: the clk period less
+    # the port's clk budget left the tree's latency no room (-129.9 ps at
+    # global route on R17's tree). Their hold is left out with the other clk
+    # to pclk paths.
+    set_max_delay $pclk_period -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks pclk]
 }
 
 # ----------------------------------------------------------------------------
