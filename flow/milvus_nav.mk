@@ -95,7 +95,9 @@ TOP_CTS_INPUTS   := $(TOP_OUT)/3_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/setup.
                     flow/lib/kit.tcl flow/lib/clock.tcl flow/lib/names.tcl flow/scan/reorder.tcl \
                     $(TOP_OUT)/scan_chains.rpt $(TOP_SDC_FILES)
 TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
-TOP_FINAL_INPUTS := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
+TOP_ECO_INPUTS   := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl \
+                    $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
+TOP_FINAL_INPUTS := $(TOP_OUT)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
                     $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)
 TOP_GDS_INPUTS   := $(TOP_OUT)/6_final.def $(TOP_FLOW)/gds.py flow/lib/def_stubs.py $(TOP_KIT_GDS) $(TOP_KIT_LYT)
 
@@ -124,7 +126,7 @@ endef
 
 .PHONY: milvus_nav milvus_nav-synth milvus_nav-floorplan milvus_nav-place \
         milvus_nav-standin check-floorplan-milvus_nav check-floorplan top-force \
-        cts-milvus_nav route-milvus_nav final-milvus_nav gds-milvus_nav \
+        cts-milvus_nav route-milvus_nav eco-milvus_nav final-milvus_nav gds-milvus_nav \
         selftest-milvus_nav check-sources-milvus_nav views-milvus_nav
 
 milvus_nav: gds-milvus_nav
@@ -270,10 +272,36 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sha
 	@cat $(TOP_OUT)/reports/route_summary.txt
 
 # -----------------------------------------------------------------------------
+# Repair on the routed top
+# -----------------------------------------------------------------------------
+
+eco-milvus_nav: $(TOP_OUT)/5_3_eco.odb
+
+$(TOP_STAMPS)/eco.sha: top-force $(TOP_OUT)/5_route.odb
+	$(call top_stamp,$(TOP_ECO_INPUTS) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST),$(TOP_SLICE_VIEW))
+
+# The ECO exits with status 3 when its detailed route finds a pin without
+# an access point (eco.tcl says how each further attempt differs).
+$(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
+	@mkdir -p $(TOP_LOGS)
+	@rm -f $(TOP_OUT)/5_3_eco_pins.txt
+	@for attempt in 1 2 3; do \
+	    echo "eco attempt $$attempt"; \
+	    $(TOP_ENV) ECO_ATTEMPT=$$attempt $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
+	        > $(TOP_LOGS)/5_3_eco_$$attempt.log 2>&1; \
+	    status=$$?; cp $(TOP_LOGS)/5_3_eco_$$attempt.log $(TOP_LOGS)/5_3_eco.log; \
+	    sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	        $(TOP_LOGS)/5_3_eco_$$attempt.log >> $(TOP_OUT)/5_3_eco_pins.txt; \
+	    [ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -20 $(TOP_LOGS)/5_3_eco.log; exit 1; fi
+	@cat $(TOP_OUT)/reports/eco_summary.txt
+
+# -----------------------------------------------------------------------------
 # Fill, extraction and final views
 # -----------------------------------------------------------------------------
 
-$(TOP_STAMPS)/final.sha: top-force $(TOP_OUT)/5_route.odb $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST)
+$(TOP_STAMPS)/final.sha: top-force $(TOP_OUT)/5_3_eco.odb $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST)
 	$(call top_stamp,$(TOP_FINAL_INPUTS) $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST),$(TOP_SLICE_VIEW))
 
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef &: \

@@ -74,6 +74,100 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_top_cluster_diameter \
     -dont_use_dummy_load -repair_clock_nets
 
+# Tree buffers back to their loads
+# Where a branch point falls on a slice, the builder legalizes the buffer to
+# whatever free site it finds. In R17, 115 of 615 tree buffers stood more
+# than 20 um from the centroid of their loads, up to 130 um. The gated trees
+# of u_flag_merge, whose registers lie in the row channels on both sides of
+# the spine, had their leaf buffers in the spine, and their routed leaf wires
+# gave clock-pin slews up to 224 ps. Each of the builder's buffers goes to
+# the centroid of its loads, leaves first, moved off any slice to the
+# nearest channel, and the legalizer then finds a site beside it. On R17's
+# placement, at the first global route, setup went from -51.7 to -0.3 ps
+# at SS and the clock pins over 60 ps of slew from 484 to 92. Moving the
+# builder's delay buffers too, or the leaf buffers alone, gave worse setup
+# (-39.5 and -56.6 ps).
+set slice_boxes [lmap name $slices {
+    set box [[$block findInst $name] getBBox]
+    set halo [um [expr {$fp_slice_halo + 1.0}]]
+    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+
+proc off_slices {x y} {
+    foreach box $::slice_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            set moves [list [list [expr {$x1 - $x}] 0] [list [expr {$x2 - $x}] 0] \
+                            [list 0 [expr {$y1 - $y}]] [list 0 [expr {$y2 - $y}]]]
+            set best [lindex [lsort -real -index 2 [lmap move $moves {
+                list {*}$move [expr {abs([lindex $move 0]) + abs([lindex $move 1])}]
+            }]] 0]
+            return [list [expr {$x + [lindex $best 0]}] [expr {$y + [lindex $best 1]}]]
+        }
+    }
+    return [list $x $y]
+}
+
+proc is_tree_buffer {inst} {
+    return [string match clkbuf_* [$inst getName]]
+}
+
+proc tree_buffer_depth {inst} {
+    global tree_depth
+    if {[info exists tree_depth($inst)]} {
+        return $tree_depth($inst)
+    }
+    set depth 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+            set depth [expr {max($depth, [tree_buffer_depth [$iterm getInst]] + 1)}]
+        }
+    }
+    set tree_depth($inst) $depth
+    return $depth
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[is_tree_buffer $inst]} {
+        lappend tree_buffers [list $inst [tree_buffer_depth $inst]]
+    }
+}
+set pulled 0
+set far_before 0
+foreach entry [lsort -integer -index 1 $tree_buffers] {
+    set inst [lindex $entry 0]
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        continue
+    }
+    lassign [[$inst findITerm Y] getAvgXY] found old_x old_y
+    lassign [off_slices [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]] new_x new_y
+    set distance [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]
+    if {$distance > [um 20]} {
+        incr far_before
+    }
+    if {$distance > [um 2]} {
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {round($new_x - $width / 2.0)}] [expr {round($new_y)}]
+        $inst setPlacementStatus PLACED
+        incr pulled
+    }
+}
+detailed_placement
+puts "Tree buffers moved to their loads: $pulled of [llength $tree_buffers], $far_before more than 20 um away"
+
 # As in the slice, the tree builder clocks the clock gates from a shallow
 # tree of their own, and the registers behind them come out early (351 to
 # 546 ps at SS in R10). A buffer goes behind each early gate until its

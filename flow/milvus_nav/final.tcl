@@ -10,7 +10,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 set_thread_count $thread_count
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_3_eco.odb
 read_corner_views
 set_parasitics
 set ::clock_tree_built 1
@@ -19,21 +19,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# The slice tree's nets carry their driving buffer's name (slice_clk_root,
-# slice_clk_branch*, slice_clk_row*). A SPEF node named NET:INDEX then reads
-# as a pin of that instance, and the R17 final SPEF left those nets
-# unannotated (STA-1652). They are renamed before extraction.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        if {![$net rename ${name}_net]} {
-            error "net $name could not be renamed"
-        }
-        incr renamed
-    }
-}
-puts "Nets renamed apart from an instance of the same name: $renamed"
+rename_nets_like_instances
 
 # ----------------------------------------------------------------------------
 # Fill

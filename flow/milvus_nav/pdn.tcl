@@ -32,13 +32,24 @@ set bump_x0 [expr {($die_w_um - ($bump_columns - 1) * $pdn_bump_pitch) / 2.0}]
 set bump_y0 [expr {($die_h_um - ($bump_rows - 1) * $pdn_bump_pitch) / 2.0}]
 
 # Each bump lies midway between a VDD and a VSS strap on M8 and on M9, so a
-# pad of either net covers two straps of its own net.
+# pad of either net covers two M9 straps of its own net. The 5 um M8 pitch
+# puts M8 cuts under every feed point. In R17, with M8 at 10 um, a VDD feed
+# ran up to 7.5 um along M9 before it reached M8.
 set quarter [expr {$pdn_m9_pitch / 4.0}]
 set m9_offset [strap_offset [expr {$bump_x0 - $quarter}] $core_x0 $pdn_m9_pitch]
 set quarter [expr {$pdn_m8_pitch / 4.0}]
 set m8_offset [strap_offset [expr {$bump_y0 - $quarter}] $core_y0 $pdn_m8_pitch]
 
-# One M7 pair runs down the middle of the spine.
+# Two M5 pairs lie in the spine, half a pitch either side of its middle.
+# In R17 one pair in the middle left the edge cells on 4.5 um of rail.
+set m5_pair   [expr {$pdn_m5_width + 0.072}]
+set m5_offset [strap_offset [expr {$spine_um - ($pdn_m5_pitch + $m5_pair) / 2.0}] \
+    $core_x0 $pdn_m5_pitch]
+
+# One M7 pair runs down the middle of the spine. Straps at 5.4 um pitch,
+# placed symmetrically about the spine, brought the worst drop from 1.6% to
+# 1.1% in the IR study on R17's layout, but took 5.7% of M7's capacity, and
+# the global route's overflow rose from 1,318 to 1,668.
 set m7_offset [strap_offset [expr {$spine_um - $pdn_m7_pitch / 4.0}] $core_x0 $pdn_m7_pitch]
 
 # ----------------------------------------------------------------------------
@@ -58,7 +69,7 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $pdn_m5_width -spacing 0.072 \
-    -pitch $pdn_m5_pitch -offset 0.300
+    -pitch $pdn_m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width $pdn_m6_width -spacing 0.096 \
     -pitch $pdn_m6_pitch -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $pdn_m7_width \
@@ -85,7 +96,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $pdn_m89_cut_pitch
 
 # The slices' M6 supply pins take the M7 straps that cross them.
 define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE \
-    -halo [lrepeat 4 $fp_slice_halo]
+    -halo $pdn_slice_halo
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $pdn_m67_cut_pitch
 
 pdngen

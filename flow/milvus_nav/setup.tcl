@@ -86,12 +86,16 @@ set route_estimate_closed M8
 
 # Bumps sit on a checkerboard of VDD and VSS. A bump's feed points are the
 # straps of its own net under the pad.
+#
+# M9 stays under 1.94 um so that the strap at the east core edge is not
+# clipped, which would move its feed points. At a 5 um pitch, 1.5 um is the
+# widest M8 that keeps the kit's 1.0 um spacing for wide metal.
 set pdn_bump_pitch     50.0
 set pdn_bump_pad       16.0
-set pdn_m9_width       1.6
+set pdn_m9_width       1.9
 set pdn_m9_pitch       10.0
-set pdn_m8_width       1.6
-set pdn_m8_pitch       10.0
+set pdn_m8_width       1.5
+set pdn_m8_pitch       5.0
 set pdn_m7_width       0.544
 set pdn_m7_pitch       10.8
 set pdn_m6_width       0.288
@@ -102,6 +106,11 @@ set pdn_m67_cut_pitch  {0.34 0.08}
 set pdn_m89_cut_pitch  0.114
 set pdn_m8_resistance  8.4e-3
 set pdn_m9_resistance  8.9e-3
+
+# Grid halo of the slices, left, bottom, right and top. Above and below the
+# slices it is narrower than the placement halo, so that the M5 straps reach
+# the first row of every channel.
+set pdn_slice_halo     {0.5 0.2 0.5 0.2}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -234,4 +243,23 @@ proc set_parasitics {} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set_layer_rc -layer M8 -resistance $pdn_m8_resistance
     set_layer_rc -layer M9 -resistance $pdn_m9_resistance
+}
+
+# The slice tree's nets carry their driving buffer's name (slice_clk_root,
+# slice_clk_branch*, slice_clk_row*). A SPEF node named NET:INDEX then reads
+# as a pin of that instance, and the R17 final SPEF left those nets
+# unannotated (STA-1652). They are renamed before each extraction.
+proc rename_nets_like_instances {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            if {![$net rename ${name}_net]} {
+                error "net $name could not be renamed"
+            }
+            incr renamed
+        }
+    }
+    puts "Nets renamed apart from an instance of the same name: $renamed"
 }

@@ -1,0 +1,204 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed milvus_nav
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set out_dir    $::env(TOP_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir $out_dir/logs
+
+set eco_setup_margin 5
+set eco_hold_margin  5
+set eco_route_rounds 40
+
+# As in the slice, the ECO's detailed route can stop with DRT-1231 (a pin
+# without access point) on a net that the repair did not touch. The stage
+# then exits with status 3, the make recipe takes the pins that the router
+# names into 5_3_eco_pins.txt, and the next attempt takes those nets' wires
+# as well; a third attempt reroutes every signal net along its guides.
+set eco_pins_file $out_dir/5_3_eco_pins.txt
+set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+
+set spef $out_dir/5_3_eco_before.spef
+exec env EXTRACT_ODB=$out_dir/5_route.odb EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads $thread_count \
+    [file join [file dirname [info script]] extract.tcl] \
+    > $out_dir/logs/5_3_eco_extract.log 2>@1
+
+set_thread_count $thread_count
+read_db $out_dir/5_route.odb
+rename_nets_like_instances
+read_corner_views
+set_parasitics
+set_dont_use [get_lib_cells $synth_dont_use]
+
+proc read_constraints {} {
+    global spef
+    set ::clock_tree_built 1
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+read_constraints
+
+proc report_stage {name} {
+    global report_dir
+    sta::redirect_file_begin $report_dir/${name}_timing.txt
+    foreach corner {slow fast} {
+        puts "Corner $corner"
+        report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+        report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+    }
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    sta::redirect_file_end
+}
+report_stage eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# The global route's grid is set up as in the route stage, up to M8 with M8
+# closed.
+set_routing_layers -signal $route_estimate_layers -clock $route_clock_layers
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set_global_routing_layer_adjustment $route_estimate_closed 1.0
+global_route -start_incremental
+
+# scan_en and test_mode are constant in the functional mode, so repair
+# would leave their nets as they are; their case analysis is lifted for the
+# slew and load repair, and scan_en's again for hold, as after the tree.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+read_constraints
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
+    -max_buffer_percent $repair_hold_buffers
+set_case_analysis 0 [get_ports scan_en]
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# and those keep a site free on either side, as in the slice's ECO.
+set locked {}
+set placed_anew {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } elseif {![dict exists $before $name] ||
+              [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+        lappend placed_anew [get_cells $name]
+    }
+}
+puts "ECO: [llength $placed_anew] cells new or resized"
+if {[llength $placed_anew] > 0} {
+    set_placement_padding -instances $placed_anew -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[llength $placed_anew] > 0} {
+    set_placement_padding -instances $placed_anew -left 0 -right 0
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set named_pins {}
+if {[file exists $eco_pins_file]} {
+    set channel [open $eco_pins_file]
+    set named_pins [lsort -unique [split [string trim [read $channel]] "\n"]]
+    close $channel
+}
+foreach pin $named_pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+        error "eco: cannot read pin $pin from $eco_pins_file"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        puts "ECO: $pin from $eco_pins_file names no instance"
+        continue
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
+if {$eco_attempt >= 3} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: attempt $eco_attempt, [llength $named_pins] pins named before, [dict size $touched] nets lose their wires"
+
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+if {[catch {detailed_route -droute_end_iter $eco_route_rounds \
+                -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts "ECO: detailed route stopped on attempt $eco_attempt: $message"
+    exit 3
+}
+write_db $out_dir/5_3_eco.odb
+
+set violations 0
+set channel [open $report_dir/eco_drc.rpt]
+while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+}
+close $channel
+set table [open $report_dir/eco_summary.txt w]
+puts $table [format "%-24s %d" cells_new_or_resized [llength $placed_anew]]
+puts $table [format "%-24s %d" nets_rerouted [dict size $touched]]
+puts $table [format "%-24s %d" drc_violations $violations]
+close $table
