@@ -76,27 +76,42 @@ early-milvus_nav: milvus_nav-synth macro-power-libs
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Both levels are built to GDS, the slice is signed off first (the top's
-# levels check reads its run), and the project's own checks and gate-level
-# simulations follow. Every step runs even when one before it fails, and the
-# target fails at the end if any did.
-SIGNOFF_OUT := build/signoff
+# Both levels are built to GDS. The slice is signed off while the top is
+# built, on SIDE_JOBS cores beside the top's THREADS, and the top's sign-off
+# waits for it, since its levels check reads the slice's run. The slice's
+# run calls signoff directly, since a second make would rewrite the stage
+# stamps that the top's make is reading. The project's
+# own checks and gate-level simulations follow. Every step runs even when one
+# before it fails, and the target fails at the end if any did. SIGNOFF_FLAGS
+# passes options such as --record to both runs.
+SIGNOFF_OUT   := build/signoff
+SIDE_JOBS     ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-build signoff-nav_slice signoff-milvus_nav signoff-own
 
 signoff:
 	@failed=0; \
-	for step in signoff-build signoff-nav_slice signoff-milvus_nav signoff-own; do \
-	    $(MAKE) --no-print-directory $$step TOP_SLICE_VIEW=real || { echo "SIGNOFF STEP FAILED: $$step"; failed=1; }; \
-	done; \
+	step() { $(MAKE) --no-print-directory "$$@" TOP_SLICE_VIEW=real || { echo "SIGNOFF STEP FAILED: $$*"; return 1; }; }; \
+	step gds-nav_slice views-nav_slice macro-power-libs || failed=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(SIGNOFF) run signoff/nav_slice.toml $(SIGNOFF_FLAGS) -j $(SIDE_JOBS) --out $(SIGNOFF_OUT)/nav_slice \
+	    > $(SIGNOFF_OUT)/nav_slice.log 2>&1 & slice_job=$$!; \
+	step gds-milvus_nav views-milvus_nav || failed=1; \
+	wait $$slice_job || failed=1; \
+	cat $(SIGNOFF_OUT)/nav_slice.log; \
+	step signoff-milvus_nav || failed=1; \
+	step signoff-own || failed=1; \
 	exit $$failed
 
 signoff-build: gds-nav_slice views-nav_slice gds-milvus_nav views-milvus_nav
 
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff-nav_slice: gds-nav_slice macro-power-libs
-	$(SIGNOFF) run signoff/nav_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/nav_slice
+	$(SIGNOFF) run signoff/nav_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nav_slice
 
 signoff-milvus_nav: gds-milvus_nav views-nav_slice macro-power-libs check-sources-milvus_nav
-	$(SIGNOFF) run signoff/milvus_nav.toml -j $(THREADS) --out $(SIGNOFF_OUT)/milvus_nav
+	$(SIGNOFF) run signoff/milvus_nav.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/milvus_nav
 
 signoff-own: checks scan-sim-final reset-sim-final bist-sim-final
