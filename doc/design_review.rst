@@ -163,10 +163,11 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - ``workload`` prints the peak window, and sign-off power and IR of the
        slice were computed over it, 7,377 to 15,580 ns: 32.3 mW a slice
        with the specification's macro power, against the plan's 15 mW, and
-       0.72% drop against the slice's 0.5% share (R14, R16). The top's
-       power over the same window is 265.4 mW with its eight slices, and its
-       IR drop from the bumps is 15.9% on VDD against 1.9% (R17), so the
-       finding stays open.
+       0.72% drop against the slice's 0.5% share (R14, R16, R19). The
+       top's power over the same window is 265.4 mW with its eight slices
+       (R17). Its IR drop from the bumps was 15.9% on VDD against 1.9% (R17)
+       and is 1.60% on VDD and 1.56% on VSS with the grid carried to the
+       channel rows (R20); the slice's drop keeps the finding open.
    * - C1
      - ``trst_n`` asserted with ``tck`` stopped left a synchronously reset TAP
        in Shift-DR with the start register at 1.

@@ -797,6 +797,13 @@ Every passage from one clock tree to another (slice to slice, and ``pclk`` to
 are unconnected and ``scan_out`` is tied to 0, and scan is inserted by the
 flow.
 
+Outside shift every SE pin is held at 0 by ``scan_en``, and each ``scan_in``
+bit loads only scan inputs (the SI pin of a chain's first flop, or a slice's
+``scan_in``), which the chain check proves on the final netlists. The paths
+from ``scan_in`` are then false in the functional, capture, BIST and TAP
+modes. Those into the top's ``pclk`` flops still cross from ``clk`` to
+``pclk`` and are bounded by one ``pclk`` period.
+
 10.2 Memory BIST
 ----------------
 
@@ -976,7 +983,13 @@ exist before the slice is routed and let the top start early, but their
 insertion differs from the routed slice's by up to 16 ps (R16), so a top
 built on them is not balanced for sign-off. The top's register tree uses
 leaf clusters of up to 80 um, since its registers lie in the narrow spine
-and row channels (R17).
+and row channels (R17). Where a branch point of the tree builder falls on a
+slice, the builder puts the buffer on the nearest free site, which in R17 was
+up to 130 um from its loads. The leaf buffers of the flag merge's gated trees
+stood in the spine, and their routed wires gave clock-pin slews up to 224 ps.
+Each of the builder's buffers is therefore moved to the centroid of its
+loads, leaves first, and off any slice into the nearest channel before the
+gated branches are balanced (R20).
 ``pclk`` and ``tck`` have small trees of their own at the top edge.
 
 Inside the slice, the tree builder's tree is changed in two ways. Each macro
@@ -996,11 +1009,27 @@ supply bars, and M6 straps (0.288 um at 5.4 um pitch) along the strip, which
 are the slice's supply pins. Each macro draws its power through the vias
 where those straps cross its supply bars, so the strap pitch over the narrow
 sum macros sets the slice's worst static drop. At the top, bumps on a 50 um checkerboard of VDD and VSS sit on the M9
-straps. M9 and M8 straps are 1.6 um wide at 10 um pitch, and M7 straps are
-0.544 um wide at 10.8 um pitch, with one pair down the middle of the spine.
-The M7 straps connect to the slices' M6 supply pins where they cross them, and
-to the grid of the spine and margins, which has rails, M5 straps and M6 straps
-at 2.7 um pitch. Bumps of one rail stand about 71 um apart diagonally.
+straps. The grid's straps are given below.
+
+=====  ==========  ==========  ================================================
+Layer  Width (um)  Pitch (um)  Placement
+=====  ==========  ==========  ================================================
+M9     1.9         10          two straps of the bump's net under each pad
+M8     1.5         5           a strap of each net within 1.25 um of every bump
+M7     0.544       10.8        one pair down the middle of the spine
+M6     0.288       2.7         spine, channels and margins
+M5     0.12        5.4         two pairs in the spine, the rest at the same pitch
+=====  ==========  ==========  ================================================
+
+The M7 straps connect to the slices' M6 supply pins where they cross them.
+The grid leaves 0.2 um above and below each slice, against the placement
+halo of 0.5 um, so that the M5 straps reach the first row of every channel.
+In R17 the grid stopped at the halo and the first row above the slices'
+edges hung on vias at the margin and the spine only, which gave 15.9% of
+drop at the register tree's delay buffers in the west channels; with the grid
+above, the top's worst drop from the bumps is 1.60% on VDD and 1.56% on VSS
+at the peak window's 265 mW (R20). Bumps of one rail stand about 71 um apart
+diagonally.
 
 12 Budgets
 ==========

@@ -64,8 +64,10 @@ power at peak                32.2 mW                          32.2 mW
 cell area                    8,652.7 um2                      8,653.9 um2
 ===========================  ===============================  ===============================
 
-The remaining slew miss is the chain-end lockup latch of chain 13, a
-``DLLx1``, driving its ``scan_out`` port. The ``port_buffers`` item lists
+The remaining slew miss is the chain-end lockup latch of chain 13
+(``DLLx2`` after the ECO), which stands beside the chain's last flop at
+x = 62.9 um and drives the ``scan_out[13]`` port on the east edge over
+about 230 um. The ``port_buffers`` item lists
 18 scan ports wired straight to a chain's first flop or last latch; R16's
 item list was not kept, so whether it failed there is not known. The
 figures were written to ``runs/signoff.csv`` by ``--record``.

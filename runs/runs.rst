@@ -31,6 +31,8 @@ R15   top on the slice's tree-stage views     DRT         +8.4      0           
 R16   slice rerouted, BIST select repaired    final       -10.5     -13.6       -4.5        0       0      8,653          r16_slice_bist_select_route
 R17   top routed on routed slice views        final       -61.9     -814.1      -40.0       1,430   5      3,340          r17_top_route_signoff
 R18   slice ECO with pin-access retry         ECO         +9.3      0           +6.6        --      0      --             r18_slice_eco
+R19   slice with its ECO, signed off          sign-off    +9.3      0           +5.6        --      0      8,654          r19_slice_eco_signoff
+R20   top by make signoff, tree, grid, ECO    sign-off    -474.8    -88,573.6   -0.1        1,441   62     3,492          r20_top_signoff
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -41,4 +43,5 @@ is the deck's judged markers. R15's timing is after the clock tree, with the
 global-route overflow kept for the detailed router, whose count is the
 router's. R17's timing is sign-off's (TNS is flat timing's
 at SS), and its DRC count is the router's; R18 ran in a folder of its own and
-is not signed off.
+is not signed off. R20's WNS and hold are sign-off's, its TNS is the final
+stage's at SS, and its DRC count is the router's after the ECO.

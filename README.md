@@ -9,35 +9,36 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed top, run R17](runs/img/milvus_nav_final_r17.png)
+![Routed top, run R20](runs/img/milvus_nav_final_r20.png)
 
 The design is in its second milestone and is not signed off. The RTL is
-frozen at commit `13023f1` (specification, section 12.6). Both levels now have
-a routed database and GDS. The slice was routed again with its BIST select
-repaired (R16: `SIGNOFF FAIL`, 23 checks passed; slack, electrical and IR drop
-open, clock-pin slew failed on two pins). The top was placed, clocked and
-routed against the routed slice's views and signed off for the first time
-(R17: `SIGNOFF FAIL`); its detailed route ended with 5 violations, and its
-timing, skew and IR drop are far from closed (DRC passes). The slice's ECO stage now repairs
-the routed slice (R18, in a folder of its own: setup +9.3 ps, hold +6.6 ps);
-R16 and R17 were built without it.
+frozen at commit `13023f1` (specification, section 12.6). `make signoff` has
+now run end to end on the checkout (R19, R20): it rebuilt the slice from its
+ECO stage and the top from synthesis, signed both off and ran the own checks
+and simulations. The slice's timing is met at sign-off (R19: setup +9.3 ps,
+hold +5.6 ps); its clock-pin slew on two pins, one slew miss at a scan
+port and IR drop (0.72% against 0.5%) stay open. The top's IR drop now
+passes (1.60% against 1.9%) and its clock-pin slews fell from 402 pins over
+60 ps to 16, but its ECO stage broke one reset net in the crowded middle of
+the spine, so the top's setup misses by 474.8 ps there, and the ECO's route
+left 62 violations (R20).
 
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`
 (`runs/runs.rst` is the table). The bench, coverage and mutant figures are
-from the sign-off runs R16 (slice configuration; the bench tests each slice
-where it stands in the top) and R17 (top). Macro timing and power rest on the kit's
+from the sign-off runs R19 (slice configuration; the bench tests each slice
+where it stands in the top) and R20 (top). Macro timing and power rest on the kit's
 typical-only SRAM views, so every such figure is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Member updates per slice per 1,000 cycles | at least 1,900 | 1,977.3 | R16, R17, bench `workload` |
-| Quote changes accepted per 1,000 cycles | at least 950 | 988.6 | R16, R17, bench `workload` |
-| Latency, quote change to first flag | at most 24 cycles | 18 | R16, R17, bench `latency` |
-| Setup at SS, slice | 0 ps in every mode | -10.5 ps WNS, -13.6 ps TNS in func, capture and mbist (capture was -824.0 ps in R14); +9.3 ps after the ECO stage, not yet signed off | R16, R18 |
-| Hold at FF, slice | 0 ps in every mode | -4.5 ps (one endpoint); +6.6 ps after the ECO stage, not yet signed off | R16, R18 |
-| Setup and hold, top | 0 ps in every mode | setup -61.9 ps at SS (24 endpoints, clock-gate enables of `u_fx`), hold -40.0 ps at FF (615 endpoints, mostly scan SI pins); flat through the slices the same | R17, `make check-flat-sta` |
+| Member updates per slice per 1,000 cycles | at least 1,900 | 1,977.3 | R19, R20, bench `workload` |
+| Quote changes accepted per 1,000 cycles | at least 950 | 988.6 | R19, R20, bench `workload` |
+| Latency, quote change to first flag | at most 24 cycles | 18 | R19, R20, bench `latency` |
+| Setup at SS, slice | 0 ps in every mode | +9.3 ps in every mode after the ECO stage (R16 without it: -10.5 ps) | R19 |
+| Hold, slice | 0 ps in every mode | +5.6 ps (worst corner FF) | R19 |
+| Setup and hold, top | 0 ps in every mode | setup -474.8 ps at SS (1,305 endpoints) through one reset net that the ECO rerouted (-55.9 ps before the ECO); hold -0.1 ps at SS on one endpoint, +1.9 ps at FF (R17: -40.0 ps) | R20 |
 | Skew inside a slice | at most 80 ps | 47.2 ps (sign-off `clocks`), port registers within 28.9 ps of the mean; 41.1 ps at SS and 45.5 ps at FF in the flat top | R16, R17 |
 | Row taps of the top's tree | within 20 ps | the eight slice clock pins within 9.2 ps at SS and 8.1 ps at FF (flat, extracted) | R17, `make check-skew` |
 | Skew through the hierarchy | at most 100 ps | 140.6 ps at SS, 103.9 ps at FF over all 55,441 registers, over budget | R17, `make check-skew` |
@@ -47,41 +48,41 @@ typical-only SRAM views, so every such figure is an estimate.
 | Top's own cells | 14,000 (estimate) | 15,369 synthesized, 18,995 routed | R17 |
 | Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R16 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
-| Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16 |
-| Top routing | no overflow, no DRC marker | 1,430 cells of global-route overflow (M7 793, M6 579); 5 router violations left after 40 rounds (4 spacing, 1 short of VDD); DRC 0 judged markers | R17 |
+| Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16, R19 |
+| Top routing | no overflow, no DRC marker | 1,441 cells of global-route overflow (M7 755, M6 630); 4 router violations after the route stage, 62 after the ECO (29 shorts, 44 in the spine), 7 LVS shorts; DRC 16 judged markers (M4 spacing in the spine, M6 bends at the north edge) | R20 |
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R17, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R17, `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R17, `make reset-sim-final` |
-| Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R16, R17, CI |
-| Coverage | 90% lines and branches | passed | R16, R17, CI |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 15.9% on VDD and 11.9% on VSS from the bumps | R16, R17 |
-| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros in R14); 265.4 mW for the top with its eight slices | R14, R16, R17 |
+| Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R19, R20, CI |
+| Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches) | R19, R20, CI |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.60% on VDD and 1.56% on VSS from the bumps (R17: 15.9%) | R19, R20 |
+| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.5 mW for the top with its eight slices | R19, R20 |
 
 ## Open items
 
 Each is a row of `signoff/pending` with its figure.
 
-- Top timing: setup -61.9 ps at SS and hold -40.0 ps at FF after routing
-  (R17). The placement estimate after the tree met setup; the global route's
-  parasitics showed the misses, and the top's route stage has no repair on
-  them yet. Such a repair, tried on R17's tree database in a folder of its
-  own, reached setup +0.3 ps and hold -38.5 ps; its hold repair stopped short
-  (R17, not committed).
-- Top skew: 140.6 ps at SS over all registers against 100 ps; clock-pin slew
-  up to 223.6 ps on 402 pins of `u_flag_merge` (R17).
-- Top IR drop: 15.9% on VDD from the bumps, worst at clock buffers in the row
-  channels (R17); the grid's feed of the channels has not been examined.
-- Top routing: 5 router violations (one a short of VDD) left after the 40
-  rounds, and 1,430 cells of global-route overflow, mostly M7 and M6 at the
-  slices' inner ends (R17).
-- Top `rtl`: 182 registers not matched to the RTL, not yet examined; `equiv`
-  and `rtl` both list the slices' scan inputs, which the RTL ties to 0.
-- Slice: setup -10.5 ps, hold -4.5 ps, 22 to 32 pins over the slew limit and
-  two clock pins over 60 ps in R16; the ECO stage that repairs them routed to
-  0 violations in R18 (setup +9.3 ps, hold +6.6 ps) and runs in the next
-  build. IR drop 0.72% against 0.5% at the macro clock buffers.
-- `make signoff` has not run end to end in one go; its stages ran as
-  recorded in R16 to R18.
+- Top setup: the ECO stage rerouted the output net of
+  `u_flag_merge.reset_n_reg` through the crowded middle of the spine, where
+  it extracts to 81.2 fF (31.6 fF in R17) and slews 1.07 ns, and its
+  rebuffering failed; setup is -474.8 ps at SS there (-55.9 ps before the
+  ECO). The reset flop's fanout needs buffering before the route, and the
+  ECO should not take the wires of a net whose driver it leaves alone (R20).
+- Top routing: the ECO's 12 rounds left 62 violations (29 shorts), 44 of
+  them in the middle of the spine near y = 160 um, where the route stage
+  itself also left its last ones; 16 DRC markers, two in that spot and 14
+  M6 bends at the north edge, not yet examined (R20).
+- Top clocks: 16 clock pins over 60 ps (worst 101.8 ps, R17: 402 pins);
+  the flag output's port registers up to 71.5 ps from the register mean
+  against 51.2 ps (R20).
+- Top `rtl`: the examined cause is register naming in synthesis
+  (`main_data` flops named after the `qb_word` port, the unpacked array
+  `credit[8]`) and, likely, a re-encoded `u_bist.state`; `equiv` and `rtl`
+  both list the slices' scan inputs, which the RTL ties to 0.
+- Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
+  driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
+  without a buffer, and IR drop 0.72% against 0.5% at the macro clock
+  buffers (R19).
 - Two mutants survive with reasons given in R7.
 
 ## Tools
@@ -100,16 +101,19 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 17 min 59 s on a
-clean clone of commit `e67351e`.
+levels, and the floorplan checks of both levels. It took 21 min 6 s on a
+clean clone of commit `16ab52d`, beside the top's detailed route.
 
 ## Sign-off
 
     make signoff
 
 builds both levels to GDS and their hand-off views, runs `signoff run` on
-`nav_slice` and then on `milvus_nav`, and then the project's own checks. The
-top is built against the routed slice's views (`build/nav_slice/views`); the
+`nav_slice` while the top is built (`SIDE_JOBS` cores beside the top's
+`THREADS`), then on `milvus_nav`, and then the project's own checks;
+`SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv`.
+Each level is repaired after routing by an ECO stage on extracted
+parasitics. The top is built against the routed slice's views (`build/nav_slice/views`); the
 slice's clock-tree-stage views (`TOP_SLICE_VIEWS=build/nav_slice/views_cts`)
 let it start earlier but are not balanced for sign-off. Power reads copies of
 the macro Liberty without the kit's placeholder power
@@ -117,15 +121,16 @@ the macro Liberty without the kit's placeholder power
 committed bump feed points (`signoff/milvus_nav_sources.toml`) to the
 floorplan's. The top's chains are reordered by clock leaf in its clock tree
 stage, which writes `scan_chains_cts.rpt` for the checks and simulations.
-`make signoff` has not yet run end to end in one go; its stages ran as
-recorded in R16 to R18. The own checks cover what `signoff` does not:
+`make signoff` ran end to end on the checkout in R19 and R20 (the slice's
+stages before its ECO were unchanged and not rerun). The own checks cover
+what `signoff` does not:
 
 | Target | What it checks |
 |---|---|
 | `make check-flat-sta` | flat OpenSTA timing of `milvus_nav` with the slice SPEF read for each instance, one session for each corner and mode; fails on negative setup or hold slack or an unannotated net |
 | `make check-skew` | clock arrival at every register: within each slice (80 ps), over the chip (100 ps) and across the eight slice clock pins (20 ps), at each corner |
 | `make check-physical` | slice utilization, SLVT share (25% of cells), hold-buffer share (8% of cell area), macro and slice counts, and the top's floorplan check |
-| `make check-chains` | every scan chain traced from `scan_in[k]` to `scan_out[k]`: 16 chains a slice and 8 at the top, each within 4 flops, channels through the slices in order |
+| `make check-chains` | every scan chain traced from `scan_in[k]` to `scan_out[k]`: 16 chains a slice and 8 at the top, each within 4 flops, channels through the slices in order, and every `scan_in` bit loading only scan pins (the false paths from `scan_in` outside shift rest on it) |
 | `make scan-sim-final` | shift through every chain of both levels' final netlists (Verilator) |
 | `make reset-sim-final` | four-state reset simulation of the top with eight slice netlists (Icarus): no control output unknown after reset |
 | `make bist-sim-final` | March C- on all 72 macros, started and read through the TAP, on the gate-level top |
