@@ -114,4 +114,11 @@ signoff-nav_slice: gds-nav_slice macro-power-libs
 signoff-milvus_nav: gds-milvus_nav views-nav_slice macro-power-libs check-sources-milvus_nav
 	$(SIGNOFF) run signoff/milvus_nav.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/milvus_nav
 
-signoff-own: checks scan-sim-final reset-sim-final bist-sim-final
+# Each own check and simulation runs even when one before it fails.
+signoff-own:
+	@failed=""; \
+	for target in checks scan-sim-final reset-sim-final bist-sim-final; do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own: all passed"
