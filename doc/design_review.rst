@@ -149,10 +149,11 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - An equal-length tree from a root at mid-spine, with the row taps
        within 20 ps (11.3, 12.3).
      - Skew script on flat timing (``make check-skew``) on the routed top
-       with extracted parasitics of both levels (R17): the eight slice clock
-       pins within 9.2 ps at SS and 8.1 ps at FF, inside the 20 ps; but the
-       registers over the whole chip spread 140.6 ps at SS and 103.9 ps at FF
-       against the 100 ps budget, so the finding stays open.
+       with extracted parasitics of both levels: the eight slice clock pins
+       within 9.2 ps at SS and 8.1 ps at FF (R17) and 18.0 and 15.0 ps
+       (R20), inside the 20 ps; but the registers over the whole chip spread
+       140.6 ps at SS (R17) and 184.4 ps (R20) against the 100 ps budget, so
+       the finding stays open.
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -226,8 +227,8 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
 checks come from the flow's runs. Both levels now have a final netlist and
-GDS (R16, R17). On the final netlists the scan shift, reset and BIST
-simulations pass, the chains trace as reported, and hold buffers take 3.28%
-of the slice's cell area and 4.33% of the top's (R17). The top's timing,
-whole-chip skew and IR drop are open (R17), so DR-10, DR-14 and DR-15 stay
-open.
+GDS, built by ``make signoff`` (R19, R20). On the final netlists the chains
+trace as reported (R20), and hold buffers take 3.28% of the slice's cell area
+and 8.31% of the top's (R20, over the 8% budget). The top's timing and
+whole-chip skew and the slice's IR drop are open (R19, R20), so DR-10, DR-14
+and DR-15 stay open.

@@ -224,3 +224,35 @@ M6.AUX.3 markers lie along the north edge by the top ports, where ``lvs``
 also reports M6 in the GDS that the database lacks (290.505, 328.443 um);
 neither was examined further. The figures were written to
 ``runs/signoff.csv`` by ``--record``.
+
+7. Own checks and simulations
+=============================
+
+``make signoff``'s own step ran the checks on the final netlists and SPEF
+of R19 and R20 and then stopped at the first failing target, so the three
+final-netlist simulations did not run in it; they were run by hand with
+``make scan-sim-final reset-sim-final bist-sim-final`` on the same views,
+and ``signoff-own`` now runs every target even when one before it fails.
+
+===============  =========================================================  ======
+Check            Result                                                     Verdict
+===============  =========================================================  ======
+check-flat-sta   setup -474.8 ps at SS (func, capture, mbist, tap); hold    FAIL
+                 -25.4 ps at SS and -20.5 ps at FF, worst at input ports
+                 such as ``etf_data[9]``, -16.3 ps at FF in shift; every
+                 net annotated
+check-skew       whole chip 184.4 ps at SS and 121.1 ps at FF (R17: 140.6   FAIL
+                 and 103.9 ps); each slice 40.4 and 44.6 ps; slice clock
+                 pins 18.0 and 15.0 ps (R17: 9.2 and 8.1 ps)
+check-physical   top hold buffers 8.31% of cell area (3,980) against under  FAIL
+                 8%; slice 3.28%, utilization 54.6%, SLVT 0%
+check-chains     16 slice chains of 394 and 395 flops, 8 top chains of 622  PASS
+                 and 623, 16 channels; every ``scan_in`` bit loads only
+                 scan pins
+===============  =========================================================  ======
+
+``check-flat-sta`` finds hold misses at the input ports that sign-off's
+timing of the top does not (+1.9 ps at FF there); the flat session counts
+the port budget from its own clock reference, and the difference was not
+examined. The self-test of ``check-chains`` failed on both of its damaged
+netlists, as it must (``make selftest-chains``, on these views).

@@ -39,14 +39,14 @@ typical-only SRAM views, so every such figure is an estimate.
 | Setup at SS, slice | 0 ps in every mode | +9.3 ps in every mode after the ECO stage (R16 without it: -10.5 ps) | R19 |
 | Hold, slice | 0 ps in every mode | +5.6 ps (worst corner FF) | R19 |
 | Setup and hold, top | 0 ps in every mode | setup -474.8 ps at SS (1,305 endpoints) through one reset net that the ECO rerouted (-55.9 ps before the ECO); hold -0.1 ps at SS on one endpoint, +1.9 ps at FF (R17: -40.0 ps) | R20 |
-| Skew inside a slice | at most 80 ps | 47.2 ps (sign-off `clocks`), port registers within 28.9 ps of the mean; 41.1 ps at SS and 45.5 ps at FF in the flat top | R16, R17 |
-| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 9.2 ps at SS and 8.1 ps at FF (flat, extracted) | R17, `make check-skew` |
-| Skew through the hierarchy | at most 100 ps | 140.6 ps at SS, 103.9 ps at FF over all 55,441 registers, over budget | R17, `make check-skew` |
-| Hold buffers | under 8% of cell area | slice 3.28% (3,890 buffers), top 4.33% (1,985 buffers) | R16, R17, `make check-physical` |
-| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R16, R17 |
-| Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,336 routed | R16 |
-| Top's own cells | 14,000 (estimate) | 15,369 synthesized, 18,995 routed | R17 |
-| Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R16 |
+| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R20 |
+| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 18.0 ps at SS and 15.0 ps at FF (flat, extracted; R17: 9.2 and 8.1 ps) | R20, `make check-skew` |
+| Skew through the hierarchy | at most 100 ps | 184.4 ps at SS, 121.1 ps at FF over all 55,441 registers, over budget (R17: 140.6 and 103.9 ps) | R20, `make check-skew` |
+| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 8.31% (3,980 buffers), over budget | R19, R20, `make check-physical` |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R20 |
+| Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,346 routed after the ECO | R19 |
+| Top's own cells | 14,000 (estimate) | 15,369 synthesized, 21,047 placed after the ECO | R20 |
+| Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R19 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16, R19 |
 | Top routing | no overflow, no DRC marker | 1,441 cells of global-route overflow (M7 755, M6 630); 4 router violations after the route stage, 62 after the ECO (29 shorts, 44 in the spine), 7 LVS shorts; DRC 16 judged markers (M4 spacing in the spine, M6 bends at the north edge) | R20 |
