@@ -251,6 +251,11 @@ check-chains     16 slice chains of 394 and 395 flops, 8 top chains of 622  PASS
                  scan pins
 ===============  =========================================================  ======
 
+On the same views ``scan-sim-final`` shifted every chain of both levels
+(16 slice chains in 653 cycles, 24 channels of the top in 3,418 cycles) and
+``reset-sim-final`` found no control output unknown after reset (1,451 ns),
+both PASS.
+
 ``check-flat-sta`` finds hold misses at the input ports that sign-off's
 timing of the top does not (+1.9 ps at FF there); the flat session counts
 the port budget from its own clock reference, and the difference was not
