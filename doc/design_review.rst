@@ -227,8 +227,8 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
 checks come from the flow's runs. Both levels now have a final netlist and
-GDS, built by ``make signoff`` (R19, R20). On the final netlists the chains
-trace as reported (R20), and hold buffers take 3.28% of the slice's cell area
+GDS, built by ``make signoff`` (R19, R20). On the final netlists the scan
+shift, reset and BIST simulations pass and the chains trace as reported (R20), and hold buffers take 3.28% of the slice's cell area
 and 8.31% of the top's (R20, over the 8% budget). The top's timing and
 whole-chip skew and the slice's IR drop are open (R19, R20), so DR-10, DR-14
 and DR-15 stay open.

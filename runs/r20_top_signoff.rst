@@ -254,10 +254,27 @@ check-chains     16 slice chains of 394 and 395 flops, 8 top chains of 622  PASS
 On the same views ``scan-sim-final`` shifted every chain of both levels
 (16 slice chains in 653 cycles, 24 channels of the top in 3,418 cycles) and
 ``reset-sim-final`` found no control output unknown after reset (1,451 ns),
-both PASS.
+and ``bist-sim-final`` ran March C- on all 72 macros through the TAP (done
+2,773 clk cycles after start, no macro failing), all three PASS.
 
 ``check-flat-sta`` finds hold misses at the input ports that sign-off's
 timing of the top does not (+1.9 ps at FF there); the flat session counts
 the port budget from its own clock reference, and the difference was not
 examined. The self-test of ``check-chains`` failed on both of its damaged
 netlists, as it must (``make selftest-chains``, on these views).
+
+8. Picture
+==========
+
+.. image:: img/milvus_nav_final_r20.png
+
+9. Next
+=======
+
+Buffer the reset flop's fanout in the flag merge before the route, keep the
+ECO from taking the wires of nets whose driver it does not change, and give
+its route more rounds; examine the spine's hot spot near y = 160 um (router
+violations in R17 and R20), the M6 bends at the north edge, the flag output
+port registers' skew, and the input-port hold that only flat timing sees;
+free the kit's hold delay cells for repair to bring the top's hold-buffer
+share under 8%.

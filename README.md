@@ -51,7 +51,7 @@ typical-only SRAM views, so every such figure is an estimate.
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16, R19 |
 | Top routing | no overflow, no DRC marker | 1,441 cells of global-route overflow (M7 755, M6 630); 4 router violations after the route stage, 62 after the ECO (29 shorts, 44 in the spine), 7 LVS shorts; DRC 16 judged markers (M4 spacing in the spine, M6 bends at the north edge) | R20 |
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R20, `make check-chains scan-sim-final` |
-| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R17, `make bist-sim-final` |
+| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R20, `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R20, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R19, R20, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches) | R19, R20, CI |
