@@ -75,6 +75,12 @@ simplemap @row_flops
 select -set row_flops top_spine/w:*_row* %ci1 top_spine/t:\$_*DFF* %i
 setattr -set keep 1 @row_flops
 
+# Memories are mapped to registers word by word before synthesis. The
+# memory pass in synth otherwise joins the eight 4-bit credit counters of
+# the quote input into two 16-bit words, and the registers then no longer
+# carry the RTL's names, which the RTL comparison needs.
+memory -nowiden
+
 synth -top $design -noabc
 opt -purge
 
