@@ -101,6 +101,37 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $pdn_m67_cut_pitch
 
 pdngen
 
+# Where an M5 strap starts at a slice's halo inside an M6 strap, pdngen
+# puts a short via on the overlap whose M6 enclosure stands out of the
+# strap. R20's deck flagged those on the north channel (M6 may not bend)
+# and they shorted M6 signal wires. Such vias are removed; the M5 strap
+# meets the next M6 strap of its net 2.7 um on.
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set full_via_um [expr {$pdn_m6_width - 0.001}]
+set short_vias 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[$via getBottomLayer] ne $m5 || [$via getTopLayer] ne $m6} {
+                continue
+            }
+            if {[ord::dbu_to_microns [$box getDY]] < $full_via_um} {
+                odb::dbSBox_destroy $box
+                incr short_vias
+            }
+        }
+    }
+}
+puts "Short M5-M6 vias removed: $short_vias"
+
 # ----------------------------------------------------------------------------
 # Checks and bump table
 # ----------------------------------------------------------------------------
