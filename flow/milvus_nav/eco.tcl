@@ -16,7 +16,7 @@ set eco_hold_margin  5
 # hold buffers, 2,807 nets rerouted) the violations went 5,423, 675, 485,
 # 87, 35, 33, 32 and 32 in the first eight, and each later round took about
 # 2.8 minutes, nearly all on one thread.
-set eco_route_rounds 12
+set eco_route_rounds 20
 
 # As in the slice, the ECO's detailed route can stop with DRT-1231 (a pin
 # without access point) on a net that the repair did not touch. The stage
@@ -86,6 +86,15 @@ foreach {layers adjustment} $route_adjustments {
 set_global_routing_layer_adjustment $route_estimate_closed 1.0
 global_route -start_incremental
 
+# The clock tree is final and its nets keep their wires.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+
 # scan_en and test_mode are constant in the functional mode, so repair
 # would leave their nets as they are; their case analysis is lifted for the
 # slew and load repair, and scan_en's again for hold, as after the tree.
@@ -93,11 +102,44 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design
 read_constraints
+
+# Long nets with setup slack to spare keep their wires through the timing
+# repair. R20's ECO put a hold buffer on one load of the flag merge's reset
+# net (71 x 28 um between its pins), rerouted the whole net through the
+# middle of the spine, and its 81 fF on an x1 flop cost 475 ps of setup.
+set eco_keep_span_um  100.0
+set eco_keep_slack_ps 50.0
+set long_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < $eco_keep_span_um} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack > $eco_keep_slack_ps} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+        incr long_nets
+    }
+}
+puts "ECO: [llength $held_nets] nets held, $long_nets of them long"
+
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
     -max_buffer_percent $repair_hold_buffers
 set_case_analysis 0 [get_ports scan_en]
+
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # Unchanged cells are locked while the new and resized ones are legalized,
 # and those keep a site free on either side, as in the slice's ECO.

@@ -50,8 +50,7 @@ puts "Clock nets routed without their spacing rule: $ndr_nets"
 # rows. The route is kept with its overflow and the detailed router clears
 # it.
 set route_rounds_kept 15
-global_route -guide_file $out_dir/route.guide \
-    -congestion_iterations $route_rounds_kept -allow_congestion \
+global_route -congestion_iterations $route_rounds_kept -allow_congestion \
     -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 set closed_level [[[ord::get_db_tech] findLayer $route_estimate_closed] getRoutingLevel]
@@ -68,22 +67,70 @@ if {$closed_nets > 0} {
     error "$closed_nets nets have guides on $route_estimate_closed"
 }
 
-# Timing is repaired by the ECO stage on extracted parasitics. A repair on
-# the global route's parasitics, tried on the tree with its buffers moved to
-# their loads, reported hold met with 12 buffers, but the global route that
-# followed it still showed -81.8 ps at SS (-104.2 ps before), and setup was
-# -0.3 ps before it.
-estimate_parasitics -global_routing
-sta::redirect_file_begin $report_dir/route_global_timing.txt
-foreach corner {slow fast} {
-    puts "Corner $corner"
-    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
-    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
-}
-report_tns -max -digits 1
-report_tns -min -digits 1
-sta::redirect_file_end
+# ----------------------------------------------------------------------------
+# Repair on the global route
+# ----------------------------------------------------------------------------
 
+proc report_global_timing {file_name} {
+    sta::redirect_file_begin $file_name
+    foreach corner {slow fast} {
+        puts "Corner $corner"
+        report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+        report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+    }
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+    sta::redirect_file_end
+}
+
+estimate_parasitics -global_routing
+report_global_timing $report_dir/route_global_before_repair.txt
+
+# The resizer routes the nets that it changes as it goes. Legalization
+# then runs inside an incremental global route, so that only the nets that
+# it moves are routed again. A full second route moves the clock nets in
+# the congested spine and undoes the hold repair (R20, section 2.2 of its
+# record). Tried on R20's tree: setup -22.2 to -2.5 ps at SS, hold -56.8 ps
+# at FF with 563 endpoints (TNS -9,823.5 ps) to one endpoint at -55.6 ps,
+# with 39 slew buffers and about 490 hold buffers.
+set clock_nets_held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend clock_nets_held $net
+    }
+}
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+foreach net $clock_nets_held {
+    $net setDoNotTouch 0
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0 \
+    -max_buffer_percent $repair_hold_buffers
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/route_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_global_timing $report_dir/route_global_timing.txt
+
+write_guides $out_dir/route.guide
 write_db $out_dir/5_1_global_route.odb
 
 # ----------------------------------------------------------------------------
