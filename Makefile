@@ -80,8 +80,9 @@ early-milvus_nav: milvus_nav-synth macro-power-libs
 # built, on SIDE_JOBS cores beside the top's THREADS, and the top's sign-off
 # waits for it, since its levels check reads the slice's run. The slice's
 # run calls signoff directly, since a second make would rewrite the stage
-# stamps that the top's make is reading. The project's
-# own checks and gate-level simulations follow. Every step runs even when one
+# stamps that the top's make is reading. The project's own checks and
+# gate-level simulations run beside the top's sign-off, since they read only
+# the final views and touch no stage stamp. Every step runs even when one
 # before it fails, and the target fails at the end if any did. SIGNOFF_FLAGS
 # passes options such as --record to both runs.
 SIGNOFF_OUT   := build/signoff
@@ -100,8 +101,10 @@ signoff:
 	step gds-milvus_nav views-milvus_nav || failed=1; \
 	wait $$slice_job || failed=1; \
 	cat $(SIGNOFF_OUT)/nav_slice.log; \
+	$(MAKE) --no-print-directory signoff-own TOP_SLICE_VIEW=real > $(SIGNOFF_OUT)/own.log 2>&1 & own_job=$$!; \
 	step signoff-milvus_nav || failed=1; \
-	step signoff-own || failed=1; \
+	wait $$own_job || { failed=1; echo "SIGNOFF STEP FAILED: signoff-own"; }; \
+	cat $(SIGNOFF_OUT)/own.log; \
 	exit $$failed
 
 signoff-build: gds-nav_slice views-nav_slice gds-milvus_nav views-milvus_nav

@@ -1029,7 +1029,11 @@ edges hung on vias at the margin and the spine only, which gave 15.9% of
 drop at the register tree's delay buffers in the west channels; with the grid
 above, the top's worst drop from the bumps is 1.60% on VDD and 1.56% on VSS
 at the peak window's 265 mW (R20). Bumps of one rail stand about 71 um apart
-diagonally.
+diagonally. Where an M5 strap starts at a slice's halo inside an M6 strap,
+the grid generator puts a via on the short overlap whose M6 enclosure stands
+out of the strap, which the deck flags as a bent M6 shape and which touched
+signal wires in R20. Those vias are removed, and the M5 strap meets the next
+M6 strap of its net 2.7 um further on (R21).
 
 12 Budgets
 ==========

@@ -101,8 +101,8 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 21 min 6 s on a
-clean clone of commit `16ab52d`, beside the top's detailed route.
+levels, and the floorplan checks of both levels. It took 20 min 41 s on a
+clean clone of commit `e111215`, beside the top's detailed route.
 
 ## Sign-off
 
@@ -113,7 +113,9 @@ builds both levels to GDS and their hand-off views, runs `signoff run` on
 `THREADS`), then on `milvus_nav`, and then the project's own checks;
 `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv`.
 Each level is repaired after routing by an ECO stage on extracted
-parasitics. The top is built against the routed slice's views (`build/nav_slice/views`); the
+parasitics. The top is also repaired on its global route's parasitics before
+the detailed route, and its ECO keeps the wires of the clock nets and of
+long nets with setup slack to spare. The top is built against the routed slice's views (`build/nav_slice/views`); the
 slice's clock-tree-stage views (`TOP_SLICE_VIEWS=build/nav_slice/views_cts`)
 let it start earlier but are not balanced for sign-off. Power reads copies of
 the macro Liberty without the kit's placeholder power
