@@ -150,10 +150,10 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        within 20 ps (11.3, 12.3).
      - Skew script on flat timing (``make check-skew``) on the routed top
        with extracted parasitics of both levels: the eight slice clock pins
-       within 9.2 ps at SS and 8.1 ps at FF (R17) and 18.0 and 15.0 ps
-       (R20), inside the 20 ps; but the registers over the whole chip spread
-       140.6 ps at SS (R17) and 184.4 ps (R20) against the 100 ps budget, so
-       the finding stays open.
+       within 9.2 ps at SS and 8.1 ps at FF (R17), 18.0 and 15.0 ps (R20)
+       and 12.7 and 12.0 ps (R21), inside the 20 ps; but the registers over
+       the whole chip spread 140.6 ps at SS (R17), 184.4 ps (R20) and 225.4
+       ps (R21) against the 100 ps budget, so the finding stays open.
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -168,7 +168,8 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        top's power over the same window is 265.4 mW with its eight slices
        (R17). Its IR drop from the bumps was 15.9% on VDD against 1.9% (R17)
        and is 1.60% on VDD and 1.56% on VSS with the grid carried to the
-       channel rows (R20); the slice's drop keeps the finding open.
+       channel rows (R20; 1.59% and 1.56% in R21); the slice's drop keeps
+       the finding open.
    * - C1
      - ``trst_n`` asserted with ``tck`` stopped left a synchronously reset TAP
        in Shift-DR with the start register at 1.
@@ -227,8 +228,9 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
 checks come from the flow's runs. Both levels now have a final netlist and
-GDS, built by ``make signoff`` (R19, R20). On the final netlists the scan
-shift, reset and BIST simulations pass and the chains trace as reported (R20), and hold buffers take 3.28% of the slice's cell area
-and 8.31% of the top's (R20, over the 8% budget). The top's timing and
-whole-chip skew and the slice's IR drop are open (R19, R20), so DR-10, DR-14
+GDS, built by ``make signoff`` (R19 to R21). On the final netlists the
+scan shift simulation passes and the chains trace as reported (R21), the
+reset and BIST simulations passed on R20's, and hold buffers take 3.28% of the slice's cell area and 6.33% of the
+top's (R21, under the 8% budget; R20: 8.31%). The top's timing and
+whole-chip skew and the slice's IR drop are open (R19, R21), so DR-10, DR-14
 and DR-15 stay open.

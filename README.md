@@ -9,80 +9,78 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed top, run R20](runs/img/milvus_nav_final_r20.png)
+![Routed top, run R21](runs/img/milvus_nav_final_r21.png)
 
 The design is in its second milestone and is not signed off. The RTL is
 frozen at commit `13023f1` (specification, section 12.6). `make signoff` has
-now run end to end on the checkout (R19, R20): it rebuilt the slice from its
-ECO stage and the top from synthesis, signed both off and ran the own checks
-and simulations. The slice's timing is met at sign-off (R19: setup +9.3 ps,
-hold +5.6 ps); its clock-pin slew on two pins, one slew miss at a scan
-port and IR drop (0.72% against 0.5%) stay open. The top's IR drop now
-passes (1.60% against 1.9%) and its clock-pin slews fell from 402 pins over
-60 ps to 16, but its ECO stage broke one reset net in the crowded middle of
-the spine, so the top's setup misses by 474.8 ps there, and the ECO's route
-left 62 violations (R20).
+run end to end on the checkout three times (R19 to R21). The slice's timing
+is met at sign-off (R19: setup +9.3 ps, hold +5.6 ps); its clock-pin slew on
+two pins, one slew miss at a scan port and IR drop (0.72% against 0.5%) stay
+open. The top is now repaired on its global route before the detailed route
+(R21): its drop, DRC deck and RTL comparison of every register pass, its
+hold buffers fell to 6.33% of its cell area and its LVS to one short. Its
+ECO's slew repair, however, put buffers on three long nets of the spine
+whose new routes miss setup by up to 437.3 ps at SS, and 19 router
+violations are left (R21).
 
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`
 (`runs/runs.rst` is the table). The bench, coverage and mutant figures are
-from the sign-off runs R19 (slice configuration; the bench tests each slice
-where it stands in the top) and R20 (top). Macro timing and power rest on the kit's
+from the sign-off runs of R21 at both levels (the slice's bench tests each
+slice where it stands in the top). Macro timing and power rest on the kit's
 typical-only SRAM views, so every such figure is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Member updates per slice per 1,000 cycles | at least 1,900 | 1,977.3 | R19, R20, bench `workload` |
-| Quote changes accepted per 1,000 cycles | at least 950 | 988.6 | R19, R20, bench `workload` |
-| Latency, quote change to first flag | at most 24 cycles | 18 | R19, R20, bench `latency` |
+| Member updates per slice per 1,000 cycles | at least 1,900 | 1,977.3 | R21, bench `workload` |
+| Quote changes accepted per 1,000 cycles | at least 950 | 988.6 | R21, bench `workload` |
+| Latency, quote change to first flag | at most 24 cycles | 18 | R21, bench `latency` |
 | Setup at SS, slice | 0 ps in every mode | +9.3 ps in every mode after the ECO stage (R16 without it: -10.5 ps) | R19 |
 | Hold, slice | 0 ps in every mode | +5.6 ps (worst corner FF) | R19 |
-| Setup and hold, top | 0 ps in every mode | setup -474.8 ps at SS (1,305 endpoints) through one reset net that the ECO rerouted (-55.9 ps before the ECO); hold -0.1 ps at SS on one endpoint, +1.9 ps at FF (R17: -40.0 ps) | R20 |
-| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R20 |
-| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 18.0 ps at SS and 15.0 ps at FF (flat, extracted; R17: 9.2 and 8.1 ps) | R20, `make check-skew` |
-| Skew through the hierarchy | at most 100 ps | 184.4 ps at SS, 121.1 ps at FF over all 55,441 registers, over budget (R17: 140.6 and 103.9 ps) | R20, `make check-skew` |
-| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 8.31% (3,980 buffers), over budget | R19, R20, `make check-physical` |
-| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R20 |
+| Setup and hold, top | 0 ps in every mode | setup -437.3 ps at SS (8 endpoints) through three buffers that the ECO's slew repair put on long spine nets (-53.2 ps before the ECO, +2.5 ps on the global route); hold -8.7 ps at FF on one shift path (R20: setup -474.8 ps) | R21 |
+| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R21 |
+| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 12.7 ps at SS and 12.0 ps at FF (flat, extracted; R20: 18.0 and 15.0 ps) | R21, `make check-skew` |
+| Skew through the hierarchy | at most 100 ps | 225.4 ps at SS, 148.2 ps at FF over all 55,441 registers, over budget, the late end in the top's own register tree (R20: 184.4 and 121.1 ps) | R21, `make check-skew` |
+| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 6.33% (2,690 buffers; R20: 8.31%) | R19, R21, `make check-physical` |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R21 |
 | Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,346 routed after the ECO | R19 |
-| Top's own cells | 14,000 (estimate) | 15,369 synthesized, 21,047 placed after the ECO | R20 |
+| Top's own cells | 14,000 (estimate) | 15,384 synthesized, 19,930 placed after the ECO | R21 |
 | Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R19 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16, R19 |
-| Top routing | no overflow, no DRC marker | 1,441 cells of global-route overflow (M7 755, M6 630); 4 router violations after the route stage, 62 after the ECO (29 shorts, 44 in the spine), 7 LVS shorts; DRC 16 judged markers (M4 spacing in the spine, M6 bends at the north edge) | R20 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R20, `make check-chains scan-sim-final` |
+| Top routing | no overflow, no DRC marker | 1,412 cells of global-route overflow; 16 router violations after the route stage, 19 after the ECO (14 M2 spacing against the slices' edges, 4 shorts), 1 LVS short; no DRC marker judged in the deck's 422 sampled windows | R21 |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R21, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R20, `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R20, `make reset-sim-final` |
-| Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R19, R20, CI |
-| Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches) | R19, R20, CI |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.60% on VDD and 1.56% on VSS from the bumps (R17: 15.9%) | R19, R20 |
-| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.5 mW for the top with its eight slices | R19, R20 |
+| Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R21, CI |
+| Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%) | R19, R21 |
+| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.4 mW for the top with its eight slices | R19, R21 |
 
 ## Open items
 
 Each is a row of `signoff/pending` with its figure.
 
-- Top setup: the ECO stage rerouted the output net of
-  `u_flag_merge.reset_n_reg` through the crowded middle of the spine, where
-  it extracts to 81.2 fF (31.6 fF in R17) and slews 1.07 ns, and its
-  rebuffering failed; setup is -474.8 ps at SS there (-55.9 ps before the
-  ECO). The reset flop's fanout needs buffering before the route, and the
-  ECO should not take the wires of a net whose driver it leaves alone (R20).
-- Top routing: the ECO's 12 rounds left 62 violations (29 shorts), 44 of
-  them in the middle of the spine near y = 160 um, where the route stage
-  itself also left its last ones; 16 DRC markers, two in that spot and 14
-  M6 bends at the north edge, not yet examined (R20).
-- Top clocks: 16 clock pins over 60 ps (worst 101.8 ps, R17: 402 pins);
-  the flag output's port registers up to 71.5 ps from the register mean
-  against 51.2 ps (R20).
-- Top `rtl`: the examined cause is register naming in synthesis
-  (`main_data` flops named after the `qb_word` port, the unpacked array
-  `credit[8]`) and, likely, a re-encoded `u_bist.state`; `equiv` and `rtl`
-  both list the slices' scan inputs, which the RTL ties to 0.
+- Top setup: the ECO's slew repair put buffers on three long spine nets
+  whose slews were 324 to 331 ps; their new nets, routed through the
+  crowded spine, extract to 78 to 94 fF, and setup misses by 437.3 ps at
+  SS there (8 endpoints, -53.2 ps before the ECO). The next run drops or
+  restricts that repair (R21).
+- Top routing: 19 router violations after the ECO, 14 of them M2 spacing
+  of top wires against the slices' inner edges and 4 shorts, one of which
+  is the single LVS short (R21).
+- Top clocks: 11 clock pins over 60 ps (worst 85.8 ps); whole-chip skew
+  225.4 ps at SS, the late end in the top's own register tree; hold -8.7 ps
+  at FF on one shift path (R21).
+- Flat timing: input-port hold at -59.5 ps at SS against a reference that
+  differs from sign-off's (R21).
+- Top `equiv` and `rtl`: the slices' 128 scan inputs, which the RTL ties to
+  0 and the stitching wires into the channels.
 - Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
   driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
   without a buffer, and IR drop 0.72% against 0.5% at the macro clock
-  buffers (R19).
+  buffers (R19, R21).
 - Two mutants survive with reasons given in R7.
 
 ## Tools
@@ -123,8 +121,9 @@ the macro Liberty without the kit's placeholder power
 committed bump feed points (`signoff/milvus_nav_sources.toml`) to the
 floorplan's. The top's chains are reordered by clock leaf in its clock tree
 stage, which writes `scan_chains_cts.rpt` for the checks and simulations.
-`make signoff` ran end to end on the checkout in R19 and R20 (the slice's
-stages before its ECO were unchanged and not rerun). The own checks cover
+`make signoff` ran end to end on the checkout in R19, R20 and R21 (the
+slice's stages before its ECO were unchanged and not rerun; in R21 the own
+checks ran beside the top's sign-off by hand, as the target now does). The own checks cover
 what `signoff` does not:
 
 | Target | What it checks |
