@@ -246,6 +246,8 @@ check-chains             PASS: 16 slice chains of 394 and 395 flops, 8 top
                          chains of 622 and 623, 16 channels of 3,152 to 3,160
                          flops in order, every scan input loading only scan pins
 scan-sim-final           PASS: 24 channels, 3,418 cycles
+reset-sim-final          PASS: no control output unknown after reset, 1,451 ns
+                         simulated
 
 8. Open and next
 ================

@@ -52,7 +52,7 @@ typical-only SRAM views, so every such figure is an estimate.
 | Top routing | no overflow, no DRC marker | 1,412 cells of global-route overflow; 16 router violations after the route stage, 19 after the ECO (14 M2 spacing against the slices' edges, 4 shorts), 1 LVS short; no DRC marker judged in the deck's 422 sampled windows | R21 |
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R21, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R20, `make bist-sim-final` |
-| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R20, `make reset-sim-final` |
+| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R21, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R21, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
 | IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%) | R19, R21 |
@@ -99,8 +99,8 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 20 min 41 s on a
-clean clone of commit `e111215`, beside the top's detailed route.
+levels, and the floorplan checks of both levels. It took 18 min 43 s on a
+clean clone of commit `8f93cc1`, beside the final-netlist simulations.
 
 ## Sign-off
 
