@@ -229,8 +229,8 @@ The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
 checks come from the flow's runs. Both levels now have a final netlist and
 GDS, built by ``make signoff`` (R19 to R21). On the final netlists the
-scan shift simulation passes and the chains trace as reported (R21), the
-reset and BIST simulations passed on R20's, and hold buffers take 3.28% of the slice's cell area and 6.33% of the
+scan shift, reset and BIST simulations pass and the chains trace as
+reported (R21), and hold buffers take 3.28% of the slice's cell area and 6.33% of the
 top's (R21, under the 8% budget; R20: 8.31%). The top's timing and
 whole-chip skew and the slice's IR drop are open (R19, R21), so DR-10, DR-14
 and DR-15 stay open.

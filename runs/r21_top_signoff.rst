@@ -248,6 +248,8 @@ check-chains             PASS: 16 slice chains of 394 and 395 flops, 8 top
 scan-sim-final           PASS: 24 channels, 3,418 cycles
 reset-sim-final          PASS: no control output unknown after reset, 1,451 ns
                          simulated
+bist-sim-final           PASS: March C- on all 72 macros through the TAP, done
+                         2,773 clk cycles after start, 5.55 us simulated
 
 8. Open and next
 ================
