@@ -17,8 +17,9 @@ run end to end on the checkout three times (R19 to R21). The slice's timing
 is met at sign-off (R19: setup +9.3 ps, hold +5.6 ps); its clock-pin slew on
 two pins, one slew miss at a scan port and IR drop (0.72% against 0.5%) stay
 open. The top is now repaired on its global route before the detailed route
-(R21): its drop, DRC deck and RTL comparison of every register pass, its
-hold buffers fell to 6.33% of its cell area and its LVS to one short. Its
+(R21): its IR drop, the DRC deck in its sampled windows and the RTL
+comparison of every register pass, its hold buffers fell to 6.33% of its
+cell area and its LVS to one short. Its
 ECO's slew repair, however, put buffers on three long nets of the spine
 whose new routes miss setup by up to 437.3 ps at SS, and 19 router
 violations are left (R21).
@@ -68,8 +69,8 @@ Each is a row of `signoff/pending` with its figure.
   SS there (8 endpoints, -53.2 ps before the ECO). The next run drops or
   restricts that repair (R21).
 - Top routing: 19 router violations after the ECO, 14 of them M2 spacing
-  of top wires against the slices' inner edges and 4 shorts, one of which
-  is the single LVS short (R21).
+  of top wires against the slices' inner edges and 4 shorts, two of which
+  make the single LVS short (R21).
 - Top clocks: 11 clock pins over 60 ps (worst 85.8 ps); whole-chip skew
   225.4 ps at SS, the late end in the top's own register tree; hold -8.7 ps
   at FF on one shift path (R21).
