@@ -95,12 +95,140 @@ foreach net [$block getNets] {
     }
 }
 
-# scan_en and test_mode are constant in the functional mode, so repair
-# would leave their nets as they are; their case analysis is lifted for the
-# slew and load repair, and scan_en's again for hold, as after the tree.
+# Slew and load misses on the extracted route are mended by a stronger
+# driver of the same family, never by a new buffer. R21's ECO ran
+# repair_design here: it buffered three long spine nets whose slews were
+# 324 to 331 ps, and the new nets, routed late through the crowded spine,
+# extracted to 78 to 94 fF with up to 508 ps of wire delay (setup -53.2 ->
+# -437.3 ps at SS). A resized driver keeps its net, and its new pin is
+# routed again along the same corridor. Tried on R21's routed top with its
+# extracted parasitics: 25 pins over a limit went to 2, where the wire's
+# own resistance sets the slew, at no loss of setup (section 2.3 of R22's
+# record).
+set eco_slew_limit_ps  320.0
+set eco_slew_target_ps 272.0
+
+# Pins over their slew or load limit, as report_check_types lists them
+proc eco_limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc eco_escape {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# Worst slew over a net's pins
+proc eco_net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Stronger cells of a cell's family (same name up to the drive), smallest
+# area first
+proc eco_stronger_cells {master} {
+    if {![regexp {^(.*?)x([0-9]+)(f?)_(ASAP7_75t_[LRS])$} $master -> base drive f suffix]} {
+        return {}
+    }
+    set area [get_property [lindex [get_lib_cells $master] 0] area]
+    set found {}
+    foreach cell [get_lib_cells ${base}x*_$suffix] {
+        set name [get_name $cell]
+        if {![regexp "^${base}x\[0-9\]+f?_$suffix\$" $name] || [dict exists $found $name]} {
+            continue
+        }
+        set cell_area [get_property $cell area]
+        if {$cell_area > $area} {
+            dict set found $name $cell_area
+        }
+    }
+    return [lsort -real -index 1 -stride 2 $found]
+}
+
+# Each violator's driver takes the smallest stronger cell that brings every
+# pin of its net off the violator list and under the target slew; where
+# none does, the strongest. A resized driver loads its own input net more,
+# so the rounds repeat while a driver changes.
+proc eco_upsize_drivers {slew_target rounds} {
+    set resized {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set changed 0
+        set done_nets {}
+        foreach pin_name [eco_limit_violators] {
+            set pin [get_pins -quiet [eco_escape $pin_name]]
+            if {$pin eq ""} {
+                error "eco: violator $pin_name names no pin"
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [dict exists $done_nets [get_full_name $net]]} {
+                continue
+            }
+            dict set done_nets [get_full_name $net] 1
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                puts "ECO: [get_full_name $net] has no single cell driver and is left"
+                continue
+            }
+            set inst [get_cells -of_objects $driver]
+            set db_inst [sta::sta_to_db_inst $inst]
+            if {[$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock] ||
+                [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                puts "ECO: [get_full_name $net] is a clock net or has a fixed driver and is left"
+                continue
+            }
+            set old [[$db_inst getMaster] getName]
+            set fixed 0
+            foreach {cell area} [eco_stronger_cells $old] {
+                replace_cell $inst $cell
+                set still 0
+                foreach name [eco_limit_violators] {
+                    set other [get_nets -quiet -of_objects [get_pins -quiet [eco_escape $name]]]
+                    if {[get_full_name $other] eq [get_full_name $net]} {
+                        set still 1
+                        break
+                    }
+                }
+                if {!$still && [eco_net_slew $net] <= $slew_target} {
+                    set fixed 1
+                    break
+                }
+            }
+            set new [[$db_inst getMaster] getName]
+            puts [format "ECO: %-40s %-22s -> %-22s slew %.1f ps%s" [get_full_name $inst] \
+                      $old $new [eco_net_slew $net] [expr {$fixed ? "" : ", strongest cell"}]]
+            if {$new ne $old} {
+                dict set resized [get_full_name $inst] $new
+                set changed 1
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    return $resized
+}
+
+# scan_en and test_mode are constant in the functional mode, so their nets
+# would not be judged; their case analysis is lifted for the upsizing, and
+# scan_en's again for hold, as after the tree.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+set eco_upsized [eco_upsize_drivers $eco_slew_target_ps 3]
+puts "ECO: [dict size $eco_upsized] drivers upsized for slew or load"
 read_constraints
 
 # Long nets with setup slack to spare keep their wires through the timing
