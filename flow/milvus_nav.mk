@@ -97,9 +97,7 @@ TOP_CTS_INPUTS   := $(TOP_OUT)/3_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/setup.
 TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
 TOP_ECO_INPUTS   := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl \
                     $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
-TOP_WIDE_INPUTS  := $(TOP_OUT)/5_3_eco.odb $(TOP_FLOW)/eco_wide.tcl $(TOP_FLOW)/extract.tcl \
-                    $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
-TOP_FINAL_INPUTS := $(TOP_OUT)/5_4_wide.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
+TOP_FINAL_INPUTS := $(TOP_OUT)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
                     $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)
 TOP_GDS_INPUTS   := $(TOP_OUT)/6_final.def $(TOP_FLOW)/gds.py flow/lib/def_stubs.py $(TOP_KIT_GDS) $(TOP_KIT_LYT)
 
@@ -128,7 +126,7 @@ endef
 
 .PHONY: milvus_nav milvus_nav-synth milvus_nav-floorplan milvus_nav-place \
         milvus_nav-standin check-floorplan-milvus_nav check-floorplan top-force \
-        cts-milvus_nav route-milvus_nav eco-milvus_nav eco-wide-milvus_nav final-milvus_nav gds-milvus_nav \
+        cts-milvus_nav route-milvus_nav eco-milvus_nav final-milvus_nav gds-milvus_nav \
         selftest-milvus_nav check-sources-milvus_nav views-milvus_nav
 
 milvus_nav: gds-milvus_nav
@@ -300,25 +298,10 @@ $(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
 	@cat $(TOP_OUT)/reports/eco_summary.txt
 
 # -----------------------------------------------------------------------------
-# Wide wires on the nets that the ECO leaves over the slew limit
-# -----------------------------------------------------------------------------
-
-eco-wide-milvus_nav: $(TOP_OUT)/5_4_wide.odb
-
-$(TOP_STAMPS)/wide.sha: top-force $(TOP_OUT)/5_3_eco.odb
-	$(call top_stamp,$(TOP_WIDE_INPUTS) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST),$(TOP_SLICE_VIEW))
-
-$(TOP_OUT)/5_4_wide.odb: $(TOP_STAMPS)/wide.sha
-	@mkdir -p $(TOP_LOGS)
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco_wide.tcl > $(TOP_LOGS)/5_4_wide.log 2>&1 \
-	    || { tail -20 $(TOP_LOGS)/5_4_wide.log; exit 1; }
-	@cat $(TOP_OUT)/reports/eco_wide_summary.txt
-
-# -----------------------------------------------------------------------------
 # Fill, extraction and final views
 # -----------------------------------------------------------------------------
 
-$(TOP_STAMPS)/final.sha: top-force $(TOP_OUT)/5_4_wide.odb $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST)
+$(TOP_STAMPS)/final.sha: top-force $(TOP_OUT)/5_3_eco.odb $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST)
 	$(call top_stamp,$(TOP_FINAL_INPUTS) $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST),$(TOP_SLICE_VIEW))
 
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef &: \

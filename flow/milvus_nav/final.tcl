@@ -10,7 +10,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 set_thread_count $thread_count
-read_db $out_dir/5_4_wide.odb
+read_db $out_dir/5_3_eco.odb
 read_corner_views
 set_parasitics
 set ::clock_tree_built 1
