@@ -115,8 +115,10 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - The budget is counted from the falling edge (``-clock_fall``) with a
        written reason (12.2).
      - ``bist`` and ``reset_tap``: monitors that TDO changes only on the
-       falling edge of ``tck``. Sign-off timing of the top in every mode ran
-       in R17 with the top's timing still open, so this stays open.
+       falling edge of ``tck``. Sign-off timing of the top in every mode
+       (R22): the one endpoint that misses is a ``clk`` clock-gate enable
+       at SS, so ``tdo`` meets its falling-edge budget in every mode and
+       corner; closed by that run.
    * - DR-11
      - The compare unit had 6,500 cells for three times a lane's
        partial-product bits, and a 31,000-cell slice would make one lane the
@@ -151,9 +153,10 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - Skew script on flat timing (``make check-skew``) on the routed top
        with extracted parasitics of both levels: the eight slice clock pins
        within 9.2 ps at SS and 8.1 ps at FF (R17), 18.0 and 15.0 ps (R20)
-       and 12.7 and 12.0 ps (R21), inside the 20 ps; but the registers over
-       the whole chip spread 140.6 ps at SS (R17), 184.4 ps (R20) and 225.4
-       ps (R21) against the 100 ps budget, so the finding stays open.
+       and 12.7 and 12.0 ps (R21) and 13.5 and 12.5 ps (R22), inside the
+       20 ps; but the registers over the whole chip spread 140.6 ps at SS
+       (R17), 184.4 ps (R20), 225.4 ps (R21) and 218.0 ps (R22) against the
+       100 ps budget, so the finding stays open.
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -228,9 +231,10 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
 checks come from the flow's runs. Both levels now have a final netlist and
-GDS, built by ``make signoff`` (R19 to R21). On the final netlists the
+GDS, built by ``make signoff`` (R19 to R22). On the final netlists the
 scan shift, reset and BIST simulations pass and the chains trace as
-reported (R21), and hold buffers take 3.28% of the slice's cell area and 6.33% of the
-top's (R21, under the 8% budget; R20: 8.31%). The top's timing and
-whole-chip skew and the slice's IR drop are open (R19, R21), so DR-10, DR-14
-and DR-15 stay open.
+reported (R21, R22), and hold buffers take 3.28% of the slice's cell area
+and 6.30% of the top's (R22, under the 8% budget; R20: 8.31%). The top's
+timing (setup -6.7 ps on one endpoint at SS, hold met), whole-chip skew and
+the slice's IR drop are open (R19, R22), so DR-14 and DR-15 stay open;
+DR-10 is closed by R22's timing of ``tdo``.

@@ -34,6 +34,7 @@ R18   slice ECO with pin-access retry         ECO         +9.3      0           
 R19   slice with its ECO, signed off          sign-off    +9.3      0           +5.6        --      0      8,654          r19_slice_eco_signoff
 R20   top by make signoff, tree, grid, ECO    sign-off    -474.8    -88,573.6   -0.1        1,441   62     3,492          r20_top_signoff
 R21   top repaired on its global route        sign-off    -437.3    -1,608.8    -8.7        1,412   19     3,424          r21_top_signoff
+R22   top ECO upsizing drivers, no slew bufs  sign-off    -6.7      -6.7        +4.1        1,412   16     3,424          r22_top_signoff
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -46,4 +47,4 @@ router's. R17's timing is sign-off's (TNS is flat timing's
 at SS), and its DRC count is the router's; R18 ran in a folder of its own and
 is not signed off. R20's WNS and hold are sign-off's, its TNS is the final
 stage's at SS, and its DRC count is the router's after the ECO. The same
-holds for R21.
+holds for R21 and R22 (R22's TNS is sign-off's at SS).

@@ -9,20 +9,21 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed top, run R21](runs/img/milvus_nav_final_r21.png)
+![Routed top, run R22](runs/img/milvus_nav_final_r22.png)
 
 The design is in its second milestone and is not signed off. The RTL is
 frozen at commit `13023f1` (specification, section 12.6). `make signoff` has
-run end to end on the checkout three times (R19 to R21). The slice's timing
-is met at sign-off (R19: setup +9.3 ps, hold +5.6 ps); its clock-pin slew on
-two pins, one slew miss at a scan port and IR drop (0.72% against 0.5%) stay
-open. The top is now repaired on its global route before the detailed route
-(R21): its IR drop, the DRC deck in its sampled windows and the RTL
-comparison of every register pass, its hold buffers fell to 6.33% of its
-cell area and its LVS to one short. Its
-ECO's slew repair, however, put buffers on three long nets of the spine
-whose new routes miss setup by up to 437.3 ps at SS, and 19 router
-violations are left (R21).
+run on the checkout four times (R19 to R22). The slice's timing is met at
+sign-off (R19: setup +9.3 ps, hold +5.6 ps); its clock-pin slew on two pins,
+one slew miss at a scan port and IR drop (0.72% against 0.5%) stay open. The
+top is repaired on its global route before the detailed route and by an ECO
+on the extracted route that mends slews with stronger drivers instead of new
+buffers (R22): hold is met in every mode and corner, setup misses by 6.7 ps
+on one endpoint at SS, and its IR drop, the DRC deck in its sampled windows
+and the RTL comparison of every register pass. Six slew pins on three long
+reset and enable nets, clock-pin slew on 11 pins, 16 router violations (two
+LVS shorts among them) and whole-chip skew (218.0 ps against 100 ps) stay
+open (R22).
 
 ## Targets and measured results
 
@@ -39,43 +40,42 @@ typical-only SRAM views, so every such figure is an estimate.
 | Latency, quote change to first flag | at most 24 cycles | 18 | R21, bench `latency` |
 | Setup at SS, slice | 0 ps in every mode | +9.3 ps in every mode after the ECO stage (R16 without it: -10.5 ps) | R19 |
 | Hold, slice | 0 ps in every mode | +5.6 ps (worst corner FF) | R19 |
-| Setup and hold, top | 0 ps in every mode | setup -437.3 ps at SS (8 endpoints) through three buffers that the ECO's slew repair put on long spine nets (-53.2 ps before the ECO, +2.5 ps on the global route); hold -8.7 ps at FF on one shift path (R20: setup -474.8 ps) | R21 |
-| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R21 |
-| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 12.7 ps at SS and 12.0 ps at FF (flat, extracted; R20: 18.0 and 15.0 ps) | R21, `make check-skew` |
-| Skew through the hierarchy | at most 100 ps | 225.4 ps at SS, 148.2 ps at FF over all 55,441 registers, over budget, the late end in the top's own register tree (R20: 184.4 and 121.1 ps) | R21, `make check-skew` |
-| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 6.33% (2,690 buffers; R20: 8.31%) | R19, R21, `make check-physical` |
-| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R21 |
+| Setup and hold, top | 0 ps in every mode | setup -6.7 ps at SS on one endpoint (the flag merge's reset into a clock-gate enable), met at TT and FF; hold +4.1 ps, met in every mode and corner (R21: setup -437.3 ps, hold -8.7 ps) | R22 |
+| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R22 |
+| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 13.5 ps at SS and 12.5 ps at FF (flat, extracted; R21: 12.7 and 12.0 ps) | R22, `make check-skew` |
+| Skew through the hierarchy | at most 100 ps | 218.0 ps at SS, 141.7 ps at FF over all 55,441 registers, over budget: the slices' registers arrive from 481.3 to 535.2 ps at SS and the top's later, up to 699.3 ps (R21: 225.4 and 148.2 ps) | R22, `make check-skew` |
+| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 6.30% (2,680 buffers; R20: 8.31%) | R19, R22, `make check-physical` |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R22 |
 | Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,346 routed after the ECO | R19 |
-| Top's own cells | 14,000 (estimate) | 15,384 synthesized, 19,930 placed after the ECO | R21 |
+| Top's own cells | 14,000 (estimate) | 15,384 synthesized, 19,908 placed after the ECO | R21, R22 |
 | Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R19 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16, R19 |
-| Top routing | no overflow, no DRC marker | 1,412 cells of global-route overflow; 16 router violations after the route stage, 19 after the ECO (14 M2 spacing against the slices' edges, 4 shorts), 1 LVS short; no DRC marker judged in the deck's 422 sampled windows | R21 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R21, `make check-chains scan-sim-final` |
-| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R21, `make bist-sim-final` |
-| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R21, `make reset-sim-final` |
+| Top routing | no overflow, no DRC marker | 1,412 cells of global-route overflow; 16 router violations after the route stage and 16 after the ECO (11 M2 spacing against the slices' inner edges, 2 M3 spacing and 3 M3 shorts against the supply in the spine), 2 LVS shorts; no DRC marker judged in the deck's 422 sampled windows | R21, R22 |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R22, `make check-chains scan-sim-final` |
+| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R22, `make bist-sim-final` |
+| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R22, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R21, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%) | R19, R21 |
-| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.4 mW for the top with its eight slices | R19, R21 |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%; sign-off `ir` passes again in R22) | R19, R21, R22 |
+| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.4 mW for the top with its eight slices | R19, R22 |
 
 ## Open items
 
 Each is a row of `signoff/pending` with its figure.
 
-- Top setup: the ECO's slew repair put buffers on three long spine nets
-  whose slews were 324 to 331 ps; their new nets, routed through the
-  crowded spine, extract to 78 to 94 fF, and setup misses by 437.3 ps at
-  SS there (8 endpoints, -53.2 ps before the ECO). The next run drops or
-  restricts that repair (R21).
-- Top routing: 19 router violations after the ECO, 14 of them M2 spacing
-  of top wires against the slices' inner edges and 4 shorts, two of which
-  make the single LVS short (R21).
+- Top setup -6.7 ps at SS on one endpoint and six slew pins (337 to 390
+  ps) on three reset and enable nets of 100 to 190 um whose slew the wire
+  sets, two of them behind the strongest buffer; a route at double width
+  for such nets was tried as a stage of its own and stopped (R22).
+- Top routing: 16 router violations after the ECO, 11 of them M2 spacing
+  of top wires against the slices' inner edges and 3 M3 shorts against
+  the supply in the spine, which make the 2 LVS shorts (R22).
 - Top clocks: 11 clock pins over 60 ps (worst 85.8 ps); whole-chip skew
-  225.4 ps at SS, the late end in the top's own register tree; hold -8.7 ps
-  at FF on one shift path (R21).
-- Flat timing: input-port hold at -59.5 ps at SS against a reference that
-  differs from sign-off's (R21).
+  218.0 ps at SS, the top's registers arriving later than the slices' (R22).
+- Flat timing: input-port hold at -59.1 ps at SS, since in the flat top the
+  input budget counts from the mean arrival over all registers, which the
+  slices' early registers set; the same skew as above (R22).
 - Top `equiv` and `rtl`: the slices' 128 scan inputs, which the RTL ties to
   0 and the stitching wires into the channels.
 - Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
@@ -112,7 +112,8 @@ builds both levels to GDS and their hand-off views, runs `signoff run` on
 `THREADS`), then on `milvus_nav`, and then the project's own checks;
 `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv`.
 Each level is repaired after routing by an ECO stage on extracted
-parasitics. The top is also repaired on its global route's parasitics before
+parasitics; the top's mends slew and load misses with a stronger driver of
+the same family, never a new buffer. The top is also repaired on its global route's parasitics before
 the detailed route, and its ECO keeps the wires of the clock nets and of
 long nets with setup slack to spare. The top is built against the routed slice's views (`build/nav_slice/views`); the
 slice's clock-tree-stage views (`TOP_SLICE_VIEWS=build/nav_slice/views_cts`)
@@ -124,7 +125,10 @@ floorplan's. The top's chains are reordered by clock leaf in its clock tree
 stage, which writes `scan_chains_cts.rpt` for the checks and simulations.
 `make signoff` ran end to end on the checkout in R19, R20 and R21 (the
 slice's stages before its ECO were unchanged and not rerun; in R21 the own
-checks ran beside the top's sign-off by hand, as the target now does). The own checks cover
+checks ran beside the top's sign-off by hand, as the target now does). In
+R22 it restarted from the top's ECO stage; that stage wrote its database and
+then stopped on a script edited while it ran, so the own checks were run
+again by hand on R22's views (record R22, section 1). The own checks cover
 what `signoff` does not:
 
 | Target | What it checks |
