@@ -100,8 +100,9 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 18 min 43 s on a
-clean clone of commit `8f93cc1`, beside the final-netlist simulations.
+levels, and the floorplan checks of both levels. It took 18 min 46 s on a
+clean clone of commit `58b764b`, beside a detailed route and the
+final-netlist simulations.
 
 ## Sign-off
 
