@@ -35,6 +35,7 @@ R19   slice with its ECO, signed off          sign-off    +9.3      0           
 R20   top by make signoff, tree, grid, ECO    sign-off    -474.8    -88,573.6   -0.1        1,441   62     3,492          r20_top_signoff
 R21   top repaired on its global route        sign-off    -437.3    -1,608.8    -8.7        1,412   19     3,424          r21_top_signoff
 R22   top ECO upsizing drivers, no slew bufs  sign-off    -6.7      -6.7        +4.1        1,412   16     3,424          r22_top_signoff
+R23   top clock balance as skew counts it     GR          +6.7      0           -11.3       1,419   --     --             r23_top_clock_balance_trial
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -47,4 +48,6 @@ router's. R17's timing is sign-off's (TNS is flat timing's
 at SS), and its DRC count is the router's; R18 ran in a folder of its own and
 is not signed off. R20's WNS and hold are sign-off's, its TNS is the final
 stage's at SS, and its DRC count is the router's after the ECO. The same
-holds for R21 and R22 (R22's TNS is sign-off's at SS).
+holds for R21 and R22 (R22's TNS is sign-off's at SS). R23 is a trial on a
+branch, with its figures from the global route after the balance; its
+detailed route stalled in round 15 at 87 violations.

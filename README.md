@@ -73,6 +73,12 @@ Each is a row of `signoff/pending` with its figure.
   the supply in the spine, which make the 2 LVS shorts (R22).
 - Top clocks: 11 clock pins over 60 ps (worst 85.8 ps); whole-chip skew
   218.0 ps at SS, the top's registers arriving later than the slices' (R22).
+  The tree stage counted the slices by their latest register against the
+  top registers' mid arrival; counting both alike and balancing again on
+  the global route was tried on branch `r23` (R23): there the estimated
+  whole-chip spread fell from 248.8 to 170.3 ps on the global route, the
+  rest being the top tree's own late tail, but its detailed route stalled
+  in round 15 and the branch is not merged.
 - Flat timing: input-port hold at -59.1 ps at SS, since in the flat top the
   input budget counts from the mean arrival over all registers, which the
   slices' early registers set; the same skew as above (R22).
