@@ -15,7 +15,7 @@ GDS and views 2 min, the top's sign-off 47 min beside other runs.
 The ECO stage wrote its database and summary and then stopped with a Tcl
 error (``invalid command name "boxes"`` at a line past the script's end):
 eco.tcl had been edited in the checkout and put back while the stage ran,
-and the router's process reads its script as it goes. make then took the
+and OpenROAD reads a script as it runs it. make then took the
 written database as up to date, ran the final stage and the top's sign-off
 on it, but had started the own checks before the final stage, on R21's
 views. The own checks and the final-netlist simulations were therefore run
