@@ -84,7 +84,8 @@ detailed route, violations by round         13,382, 3,747, 3,388, 1,383,  14,099
 The detailed route went 13,382, 3,747, 3,388, 1,383, ..., 223, 174 and 87
 violations in its first 14 rounds (about 75 min), and its 15th round then
 ran on one thread, at 50% of the die with 86 violations, from about 19:13
-to at least 19:51 without output, as R15's 49th round did. The ECO (with
+to 20:13 without output, as R15's 49th round did, and the run was then
+stopped. The ECO (with
 the double-width nets) and the final stage had not started, so there is no
 extracted figure, no sign-off and no flat skew of this trial. The branch's
 databases up to the global route are kept in its own build folder.

@@ -106,9 +106,8 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 18 min 46 s on a
-clean clone of commit `58b764b`, beside a detailed route and the
-final-netlist simulations.
+levels, and the floorplan checks of both levels. It took 18 min 28 s on a
+clean clone of commit `9bcb9e7`, beside a stalled detailed route.
 
 ## Sign-off
 
