@@ -12,11 +12,10 @@ file mkdir $report_dir $out_dir/logs
 set eco_setup_margin 5
 set eco_hold_margin  5
 
-# The ECO's detailed route stops after 20 rounds. On R17's routed top (1,466
+# The ECO's detailed route stops after 12 rounds. On R17's routed top (1,466
 # hold buffers, 2,807 nets rerouted) the violations went 5,423, 675, 485,
 # 87, 35, 33, 32 and 32 in the first eight, and each later round took about
-# 2.8 minutes, nearly all on one thread. In R22 rounds 13 to 20 took the
-# count from 28 to 16.
+# 2.8 minutes, nearly all on one thread.
 set eco_route_rounds 20
 
 # As in the slice, the ECO's detailed route can stop with DRT-1231 (a pin
@@ -186,9 +185,8 @@ proc eco_upsize_drivers {slew_target rounds} {
             }
             set inst [get_cells -of_objects $driver]
             set db_inst [sta::sta_to_db_inst $inst]
-            set db_net [sta::sta_to_db_net $net]
             if {[$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock] ||
-                [$db_net getSigType] eq "CLOCK"} {
+                [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
                 puts "ECO: [get_full_name $net] is a clock net or has a fixed driver and is left"
                 continue
             }
@@ -216,9 +214,6 @@ proc eco_upsize_drivers {slew_target rounds} {
                 dict set resized [get_full_name $inst] $new
                 set changed 1
             }
-            if {!$fixed} {
-                dict set ::eco_wire_bound [$db_net getName] $db_net
-            }
         }
         if {!$changed} {
             break
@@ -232,22 +227,8 @@ proc eco_upsize_drivers {slew_target rounds} {
 # scan_en's again for hold, as after the tree.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-set eco_wire_bound {}
 set eco_upsized [eco_upsize_drivers $eco_slew_target_ps 3]
 puts "ECO: [dict size $eco_upsized] drivers upsized for slew or load"
-
-# Nets that stay over the target with the family's strongest driver are
-# bound by the wire's resistance. Their driver is resized, so they are
-# routed again in any case, and they are routed at twice the minimum width
-# on M2 to M7. In R22 three such nets kept six pins at 337 to 390 ps.
-set eco_wide_widths {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-if {[dict size $eco_wire_bound] > 0} {
-    create_ndr -name eco_wide -width $eco_wide_widths
-    foreach net [dict values $eco_wire_bound] {
-        assign_ndr -ndr eco_wide -net [$net getName]
-        puts "ECO: [$net getName] routed at double width"
-    }
-}
 read_constraints
 
 # Long nets with setup slack to spare keep their wires through the timing
@@ -357,9 +338,6 @@ if {$eco_attempt >= 3} {
             dict set touched [$net getName] $net
         }
     }
-}
-foreach net [dict values $eco_wire_bound] {
-    dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
