@@ -36,6 +36,7 @@ R20   top by make signoff, tree, grid, ECO    sign-off    -474.8    -88,573.6   
 R21   top repaired on its global route        sign-off    -437.3    -1,608.8    -8.7        1,412   19     3,424          r21_top_signoff
 R22   top ECO upsizing drivers, no slew bufs  sign-off    -6.7      -6.7        +4.1        1,412   16     3,424          r22_top_signoff
 R23   top clock balance as skew counts it     GR          +6.7      0           -11.3       1,419   --     --             r23_top_clock_balance_trial
+R24   top ECO, double-width nets, stopped     ECO         --        --          --          --      1,243  --             r24_top_eco_wide_stopped
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -50,4 +51,5 @@ is not signed off. R20's WNS and hold are sign-off's, its TNS is the final
 stage's at SS, and its DRC count is the router's after the ECO. The same
 holds for R21 and R22 (R22's TNS is sign-off's at SS). R23 is a trial on a
 branch, with its figures from the global route after the balance; its
-detailed route stalled in round 15 at 87 violations.
+detailed route stalled in round 15 at 87 violations. R24's DRC count is the
+router's after five of the ECO's rounds, when it was stopped.
