@@ -12,10 +12,11 @@ file mkdir $report_dir $out_dir/logs
 set eco_setup_margin 5
 set eco_hold_margin  5
 
-# The ECO's detailed route stops after 12 rounds. On R17's routed top (1,466
+# The ECO's detailed route stops after 20 rounds. On R17's routed top (1,466
 # hold buffers, 2,807 nets rerouted) the violations went 5,423, 675, 485,
 # 87, 35, 33, 32 and 32 in the first eight, and each later round took about
-# 2.8 minutes, nearly all on one thread.
+# 2.8 minutes, nearly all on one thread. In R22 rounds 13 to 20 took the
+# count from 28 to 16.
 set eco_route_rounds 20
 
 # As in the slice, the ECO's detailed route can stop with DRT-1231 (a pin
