@@ -156,7 +156,9 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        and 12.7 and 12.0 ps (R21) and 13.5 and 12.5 ps (R22), inside the
        20 ps; but the registers over the whole chip spread 140.6 ps at SS
        (R17), 184.4 ps (R20), 225.4 ps (R21) and 218.0 ps (R22) against the
-       100 ps budget, so the finding stays open.
+       100 ps budget, so the finding stays open. The trial R25 (taps within
+       11.4 ps, whole chip 119.8 ps at SS and 82.7 ps at FF) is on a branch
+       whose setup is broken and has not been merged.
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at

@@ -37,6 +37,7 @@ R21   top repaired on its global route        sign-off    -437.3    -1,608.8    
 R22   top ECO upsizing drivers, no slew bufs  sign-off    -6.7      -6.7        +4.1        1,412   16     3,424          r22_top_signoff
 R23   top clock balance as skew counts it     GR          +6.7      0           -11.3       1,419   --     --             r23_top_clock_balance_trial
 R24   top ECO, double-width nets, stopped     ECO         --        --          --          --      1,243  --             r24_top_eco_wide_stopped
+R25   top tree's late tail cut on GR (trial)  sign-off    -474.7    -66,140.6   -31.1       1,419   5      3,392          r25_top_clock_tail_trial
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -52,4 +53,5 @@ stage's at SS, and its DRC count is the router's after the ECO. The same
 holds for R21 and R22 (R22's TNS is sign-off's at SS). R23 is a trial on a
 branch, with its figures from the global route after the balance; its
 detailed route stalled in round 15 at 87 violations. R24's DRC count is the
-router's after five of the ECO's rounds, when it was stopped.
+router's after five of the ECO's rounds, when it was stopped. R25 is a
+trial on branch ``r23``, signed off by hand; its TNS is sign-off's at SS.

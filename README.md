@@ -23,7 +23,15 @@ on one endpoint at SS, and its IR drop, the DRC deck in its sampled windows
 and the RTL comparison of every register pass. Six slew pins on three long
 reset and enable nets, clock-pin slew on 11 pins, 16 router violations (two
 LVS shorts among them) and whole-chip skew (218.0 ps against 100 ps) stay
-open (R22).
+open (R22). Two trials on branches point at the next build: R25 (branch
+`r23`) cut the top register tree's late tail on the global route and
+brought the whole-chip skew to 119.8 ps at SS and 82.7 ps at FF and the
+router's violations to five, but its ECO routed one reset net far round and
+missed setup by 474.7 ps, so it is not merged; branch `rtl-scan` wires the
+scan channels through the slices in the RTL, which clears `equiv` and `rtl`
+on its stitched placement, and centres the spine's M5 straps on the M3
+track grid, the cause of the remaining M3 shorts. Neither has been taken
+through sign-off.
 
 ## Targets and measured results
 
@@ -66,24 +74,33 @@ Each is a row of `signoff/pending` with its figure.
 
 - Top setup -6.7 ps at SS on one endpoint and six slew pins (337 to 390
   ps) on three reset and enable nets of 100 to 190 um whose slew the wire
-  sets, two of them behind the strongest buffer; a route at double width
-  for such nets was tried as a stage of its own and stopped (R22).
-- Top routing: 16 router violations after the ECO, 11 of them M2 spacing
-  of top wires against the slices' inner edges and 3 M3 shorts against
-  the supply in the spine, which make the 2 LVS shorts (R22).
+  sets, two of them behind the strongest buffer (R22). Twice the minimum
+  width is illegal in the kit's width tables, so the double-width rule
+  tried for them was withdrawn (R24).
+- Top routing: 16 router violations after the ECO (R22). The 11 M2
+  spacing markers at the slices' inner edges come from V2s on the first
+  M3 track outside the slice, whose M2 enclosure comes within 13 nm of the
+  slice's obstruction; closing that track while the ECO routes cleared all
+  of them in R25. The 3 M3 shorts and 2 M3 spacing markers in the spine,
+  which make the 2 LVS shorts, come from the spine's via stacks, whose M3
+  patches lie 12 nm off the track grid; branch `rtl-scan` moves the straps
+  onto the grid (not yet routed).
 - Top clocks: 11 clock pins over 60 ps (worst 85.8 ps); whole-chip skew
   218.0 ps at SS, the top's registers arriving later than the slices' (R22).
-  The tree stage counted the slices by their latest register against the
-  top registers' mid arrival; counting both alike and balancing again on
-  the global route was tried on branch `r23` (R23): there the estimated
-  whole-chip spread fell from 248.8 to 170.3 ps on the global route, the
-  rest being the top tree's own late tail, but its detailed route stalled
-  in round 15 and the branch is not merged.
+  Balancing both trees as the skew check counts them (R23) and cutting the
+  register tree's late tail on the global route (R25: leaves hung far from
+  their parent split onto a buffer of their own, clock gates behind the
+  builder's delay chains moved to an earlier net) gave 119.8 ps at SS and
+  82.7 ps at FF on branch `r23`, where the ECO's reroute of a reset net
+  broke setup (-474.7 ps), so the branch is not merged.
 - Flat timing: input-port hold at -59.1 ps at SS, since in the flat top the
   input budget counts from the mean arrival over all registers, which the
   slices' early registers set; the same skew as above (R22).
 - Top `equiv` and `rtl`: the slices' 128 scan inputs, which the RTL ties to
-  0 and the stitching wires into the channels.
+  0 and the stitching wires into the channels. Branch `rtl-scan` wires the
+  channels in the RTL (a change after the freeze, with this reason); there
+  both checks pass on the stitched placement, and the top must be built
+  again from synthesis.
 - Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
   driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
   without a buffer, and IR drop 0.72% against 0.5% at the macro clock
