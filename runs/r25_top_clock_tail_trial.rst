@@ -173,10 +173,14 @@ check-chains             PASS                                      PASS
 =======================  ========================================  ========================================
 
 In the flat top at SS the slices' registers arrive from 523.6 to 575.3 ps
-and the top's from 535.0 to 643.4 ps. 167 top registers lie above 600 ps,
-96 of them the flag merge's entry registers and most of the rest its
-pointers, counters and ready flags. Without them the whole chip would
-span about 77 ps.
+and the top's from 535.0 to 643.4 ps. 167 top registers lie above 600 ps.
+Traced up their clock nets in the final database: 96 are the registers of
+``u_flag_merge.g_slice[3].g_entry[1]``, the gate behind which the ECO put
+three delay buffers and whose gated nets it then routed again; 59 hang on
+leaves 24, 46 and 47 of the register tree in the row channels, which were
+about 50 ps late on the global route and which a split did not help; 12 on
+leaf 49 behind the split buffer. Without the 167 the whole chip would span
+about 77 ps.
 
 4.4 The setup miss
 ------------------
@@ -209,6 +213,9 @@ repair.
 - The ECO must keep the wires of short nets in the spine when only a load
   changed, or take their reroute's length into account; the reset tree's
   detour sets the setup miss and most slew pins.
-- The early-gate step needs a delay cell that does not unload the gate
-  (a buffer chain or a delay cell, tried on the global route as the split
-  is), or the gate move must aim within a buffer's delay.
+- The ECO's early-gate step made the one flag-merge gate that it treated
+  late in the end, and must go. A gate that lands early after a move needs
+  a delay that does not unload the gate, tried on the global route as the
+  split is, or the move must aim within a buffer's delay. The leaves of the
+  row channels that stay about 50 ps late need their own cure (a split
+  placed nearer them, or a parent of their own).
