@@ -31,7 +31,8 @@ missed setup by 474.7 ps, so it is not merged; branch `rtl-scan` wires the
 scan channels through the slices in the RTL, which clears `equiv` and `rtl`
 on its stitched placement, and centres the spine's M5 straps on the M3
 track grid, the cause of the remaining M3 shorts. Neither has been taken
-through sign-off.
+through sign-off. Branch `r26` joins the two, without the early-gate step
+of R25's ECO that made one gated branch late, for the next build.
 
 ## Targets and measured results
 
