@@ -38,6 +38,7 @@ R22   top ECO upsizing drivers, no slew bufs  sign-off    -6.7      -6.7        
 R23   top clock balance as skew counts it     GR          +6.7      0           -11.3       1,419   --     --             r23_top_clock_balance_trial
 R24   top ECO, double-width nets, stopped     ECO         --        --          --          --      1,243  --             r24_top_eco_wide_stopped
 R25   top tree's late tail cut on GR (trial)  sign-off    -474.7    -66,140.6   -31.1       1,419   5      3,392          r25_top_clock_tail_trial
+R26   top from synthesis, branch r26          DRT         +12.0     0           -26.5       1,522   110    --             r26_top_rtl_scan_partial
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -55,3 +56,5 @@ branch, with its figures from the global route after the balance; its
 detailed route stalled in round 15 at 87 violations. R24's DRC count is the
 router's after five of the ECO's rounds, when it was stopped. R25 is a
 trial on branch ``r23``, signed off by hand; its TNS is sign-off's at SS.
+R26's timing is from the global route after the balance and its DRC count
+is the route stage's router's; its ECO had not ended at the session's end.
