@@ -32,7 +32,10 @@ scan channels through the slices in the RTL, which clears `equiv` and `rtl`
 on its stitched placement, and centres the spine's M5 straps on the M3
 track grid, the cause of the remaining M3 shorts. Neither has been taken
 through sign-off. Branch `r26` joins the two, without the early-gate step
-of R25's ECO that made one gated branch late, for the next build.
+of R25's ECO that made one gated branch late, for the next build; rebuilt
+from synthesis, it met setup on its global route (+12.0 ps, hold -26.5 ps
+before the ECO) and left 110 violations after the route stage (R26), and
+its ECO and sign-off are still to run.
 
 ## Targets and measured results
 
