@@ -39,6 +39,7 @@ R23   top clock balance as skew counts it     GR          +6.7      0           
 R24   top ECO, double-width nets, stopped     ECO         --        --          --          --      1,243  --             r24_top_eco_wide_stopped
 R25   top tree's late tail cut on GR (trial)  sign-off    -474.7    -66,140.6   -31.1       1,419   5      3,392          r25_top_clock_tail_trial
 R26   top from synthesis, branch r26          DRT         +12.0     0           -26.5       1,522   110    --             r26_top_rtl_scan_partial
+R27   top clock groups trimmed on GR (trial)  DRT         -27.1     -123.2      -32.0       1,522   113    --             r27_top_clock_groups_trial
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -58,3 +59,6 @@ router's after five of the ECO's rounds, when it was stopped. R25 is a
 trial on branch ``r23``, signed off by hand; its TNS is sign-off's at SS.
 R26's timing is from the global route after the balance and its DRC count
 is the route stage's router's; its ECO had not ended at the session's end.
+R27 is a trial on branch ``r27`` whose timing is the ECO's report of the
+extracted route before its repair, at SS (hold at SS), and whose DRC count
+is the route stage's router's.
