@@ -158,7 +158,9 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        (R17), 184.4 ps (R20), 225.4 ps (R21) and 218.0 ps (R22) against the
        100 ps budget, so the finding stays open. The trial R25 (taps within
        11.4 ps, whole chip 119.8 ps at SS and 82.7 ps at FF) is on a branch
-       whose setup is broken and has not been merged.
+       whose setup is broken and has not been merged, and so is the trial
+       R26 (taps within 21.4 ps at SS and 19.5 ps at FF, whole chip
+       111.1 ps at SS and 98.4 ps at FF).
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at

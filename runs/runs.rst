@@ -38,7 +38,7 @@ R22   top ECO upsizing drivers, no slew bufs  sign-off    -6.7      -6.7        
 R23   top clock balance as skew counts it     GR          +6.7      0           -11.3       1,419   --     --             r23_top_clock_balance_trial
 R24   top ECO, double-width nets, stopped     ECO         --        --          --          --      1,243  --             r24_top_eco_wide_stopped
 R25   top tree's late tail cut on GR (trial)  sign-off    -474.7    -66,140.6   -31.1       1,419   5      3,392          r25_top_clock_tail_trial
-R26   top from synthesis, branch r26          DRT         +12.0     0           -26.5       1,522   110    --             r26_top_rtl_scan_partial
+R26   top from synthesis, branch r26          sign-off    -38.3     -140.8      +1.2        1,522   15     3,383          r26_top_rtl_scan_trial
 R27   top clock groups trimmed on GR (trial)  DRT         -27.1     -123.2      -32.0       1,522   113    --             r27_top_clock_groups_trial
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
@@ -57,8 +57,8 @@ branch, with its figures from the global route after the balance; its
 detailed route stalled in round 15 at 87 violations. R24's DRC count is the
 router's after five of the ECO's rounds, when it was stopped. R25 is a
 trial on branch ``r23``, signed off by hand; its TNS is sign-off's at SS.
-R26's timing is from the global route after the balance and its DRC count
-is the route stage's router's; its ECO had not ended at the session's end.
+R26 is a trial on branch ``r26``, signed off by hand; its TNS is sign-off's
+at SS.
 R27 is a trial on branch ``r27`` whose timing is the ECO's report of the
 extracted route before its repair, at SS (hold at SS), and whose DRC count
 is the route stage's router's.

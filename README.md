@@ -30,12 +30,18 @@ router's violations to five, but its ECO routed one reset net far round and
 missed setup by 474.7 ps, so it is not merged; branch `rtl-scan` wires the
 scan channels through the slices in the RTL, which clears `equiv` and `rtl`
 on its stitched placement, and centres the spine's M5 straps on the M3
-track grid, the cause of the remaining M3 shorts. Neither has been taken
-through sign-off. Branch `r26` joins the two, without the early-gate step
-of R25's ECO that made one gated branch late, for the next build; rebuilt
-from synthesis, it met setup on its global route (+12.0 ps, hold -26.5 ps
-before the ECO) and left 110 violations after the route stage (R26), and
-its ECO and sign-off are still to run.
+track grid, the cause of R22's M3 shorts. Branch `r26` joins the two,
+without the early-gate step of R25's ECO. Rebuilt from synthesis and
+signed off by hand (R26), it passes `equiv` and `rtl`, brings the whole-chip skew to 111.1 ps
+at SS and 98.4 ps at FF and the top's hold buffers to 4.65%, but misses
+setup by 38.3 ps on five endpoints, fails the DRC deck on four markers
+where the spine crosses the lower row channel, has 50 clock pins over
+60 ps and seven LVS shorts, and its slice clock pins spread 21.4 ps, so it
+is not merged.
+Its setup misses come from the spread of the top's register tree (484.0 to
+595.1 ps). Branch `r27` narrows that spread on the global route: the routed
+top of R27 spreads its registers from 499.0 to 580.7 ps and misses setup by
+27.1 ps before its ECO. Its ECO and sign-off are still to run.
 
 ## Targets and measured results
 
@@ -96,15 +102,22 @@ Each is a row of `signoff/pending` with its figure.
   their parent split onto a buffer of their own, clock gates behind the
   builder's delay chains moved to an earlier net) gave 119.8 ps at SS and
   82.7 ps at FF on branch `r23`, where the ECO's reroute of a reset net
-  broke setup (-474.7 ps), so the branch is not merged.
+  broke setup (-474.7 ps), so the branch is not merged. On branch `r26`
+  (R26) the whole chip spans 111.1 ps at SS and 98.4 ps at FF. The top's
+  own registers set both ends of that range, and their spread costs setup
+  on the flag merge's read path (-38.3 ps). Delaying the early clock groups and lifting the
+  late ones on the global route (branch `r27`, R27) narrowed the routed
+  spread to 81.7 ps. The router adds 8 to 10 ps to the FX gates' registers
+  and 44 to 53 ps to the flag merge's, so trims judged on the global route
+  fall short; a correction for that is next.
 - Flat timing: input-port hold at -59.1 ps at SS, since in the flat top the
   input budget counts from the mean arrival over all registers, which the
   slices' early registers set; the same skew as above (R22).
 - Top `equiv` and `rtl`: the slices' 128 scan inputs, which the RTL ties to
   0 and the stitching wires into the channels. Branch `rtl-scan` wires the
-  channels in the RTL (a change after the freeze, with this reason); there
-  both checks pass on the stitched placement, and the top must be built
-  again from synthesis.
+  channels in the RTL (a change after the freeze, with this reason). Both
+  checks pass on branch `r26`'s routed top (R26), which is not merged for
+  the reasons above.
 - Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
   driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
   without a buffer, and IR drop 0.72% against 0.5% at the macro clock
