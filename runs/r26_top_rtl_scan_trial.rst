@@ -89,7 +89,11 @@ sit in three places: 11 in the spine where it crosses the lower row channel
 M4 and M5 against the supply and ``fl_ready[1]``), three on M6 beside
 ``u_slice6`` at (334.4, 233.4) um on a gated clock net, and one on M6
 beside ``u_slice2``. None is on the via stacks of R22's shorts, which the
-strap alignment removed. The slice clock pins spread more than in R22
+strap alignment removed. At the crossing, the spine's M5 strap pair (VSS
+at x 306.633 to 306.753 um, VDD at 306.849 to 306.969 um) leaves a gap of
+96 nm, room for an M5 wire, and the router put ``fl_ready[1]`` into it
+beside the pair's M6 and M8 straps; an M5 blockage in that gap is the next
+step (not tried). The slice clock pins spread more than in R22
 because the tree stage of this build placed the slice tree's rows
 differently: on the global route the pins spread 12.1 ps (218.7 to
 230.8 ps), and the routed rows 2 and 3 gained about 9 ps more than rows 0
