@@ -102,8 +102,8 @@ and 1.
 Passing checks: size, placement, structure, design, grid, macros,
 crossings, bench, power, coverage, parasitics, corners, gatesim, ir,
 exceptions, constrained, sdc, mutants and goals. check-chains passes, as
-does check-physical, and the scan shift simulation of the final netlists
-passes at both levels.
+does check-physical, and the scan shift, reset and BIST simulations of the
+final netlists pass (BIST: 72 macros, done after 2,773 cycles).
 
 The routed top is pictured in ``img/milvus_nav_final_r26.png``.
 

@@ -140,8 +140,8 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 18 min 10 s on a
-clean clone of commit `2df9bbb`, beside the top's sign-off checks and a
+levels, and the floorplan checks of both levels. It took 18 min 58 s on a
+clean clone of commit `8b4a828`, beside a top ECO and the own checks of a
 top build.
 
 ## Sign-off
