@@ -8,13 +8,15 @@ R27  Top clock groups trimmed on the global route (trial)
 Branch ``r27`` is branch ``r26`` with two more steps in the top's route
 stage. In a checkout and build folder of its own, the route stage restarted
 from R26's clock tree (``4_cts.odb``) with 8 threads at 03:08. Its detailed
-route was held from 03:31 to 04:19 while R26's ECO ran beside it, since two
-detailed routes of the top need about 41 GB together, and it ended at 05:22.
-The ECO followed at 05:30 (section 5). The figures below are from the route
-stage's reports, from the ECO's report of the extracted route before its
-repair (``eco_before``), and from the clock probe of R25's record, run on
-the global route after the balance and on the routed database with the
-ECO's extracted parasitics. Nothing of this run is signed off.
+route was held from 03:31 while R26's ECO routed, since two detailed routes
+of the top need about 41 GB together, and was let go at 04:19, when that
+ECO had reached its slow late rounds; it ended at 05:22. The ECO followed at
+05:30 and was killed for memory in its second round (section 5). The
+figures below are from the route stage's reports, from the ECO's report of
+the extracted route before its repair (``eco_before``), and from the clock
+probe of R25's record, run on the global route after the balance and on the
+routed database with the ECO's extracted parasitics. Nothing of this run is
+signed off.
 
 2. Cause
 ========
@@ -95,13 +97,26 @@ few um, so the difference is not a detour; its cause was not found.
 The routed top is pictured in ``img/milvus_nav_route_r27.png`` (from the
 route stage's database).
 
-5. Open
+5. ECO
+======
+
+The ECO started at 05:30 from R27's route. Before its repair it found 9
+setup and 552 hold endpoints, and it changed 719 cells (1,417 nets lost
+their wires). Its detailed route was held until R26's ECO had written its
+database at 05:37, and round 0 left 1,907 violations (R26: 2,448). At 05:52,
+in round 1, the kernel killed it for memory, with R26's sign-off and own
+checks running beside it. The run has no ECO database and nothing of it is
+signed off.
+
+6. Open
 =======
 
-- The ECO, started at 05:30 with its detailed route held until R26's ECO
-  had ended, had not ended when this record was written. Nothing of the
-  run is signed off.
 - The trims are judged on the global route, whose delays differ from the
-  extracted route's by group (section 4). A correction for the gate tree's
-  nets, or a trim repeated on the extracted route before the ECO, is the
-  next step.
+  extracted route's by group (section 4). Scaling the estimate's layer or
+  via resistance does not help: on R27's global route, against its
+  extracted arrivals, the groups' residual spread (rms, after the mean
+  shift of 30.6 ps) was 10.7 ps unscaled, 12.3 ps with the layer
+  resistance at 1.3 times, 11.3 ps with the via resistance at twice and
+  14.2 ps at four times. Trimming the groups again on the extracted route,
+  in the ECO before its repair, is the next step.
+- R27's ECO is to be run again on its route.
