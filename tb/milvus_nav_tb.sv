@@ -2807,6 +2807,24 @@ module milvus_nav_tb;
       return 1'b0;
     endfunction
 
+    // The slices clear the steal counter with the core reset, so a drain read
+    // of a saturated bank comes at one phase of the 32-cycle frame after the
+    // rst_n release (held read at edge 42, flag sampled at edge 52). Merge
+    // arbitration would move the flag, so only one slice may flag at a time.
+    localparam int STEAL_PHASE = 20;
+
+    function void steal_phase_check(int g);
+      longint phase;
+      if (wait_seen[g] < 0) begin
+        fail($sformatf("fund %0d.%0d sent no flag, so the steal phase was not measured", g / 64, g % 64));
+        return;
+      end
+      phase = (fl_last_cyc[g] - rst_rise_cyc) % 32;
+      note($sformatf("fund %0d.%0d flagged %0d cycles after the rst_n release (phase %0d of 32)", g / 64, g % 64, fl_last_cyc[g] - rst_rise_cyc, phase));
+      if (phase != STEAL_PHASE)
+        fail($sformatf("fund %0d.%0d flagged at phase %0d of the steal frame after reset, expected %0d", g / 64, g % 64, phase, STEAL_PHASE));
+    endfunction
+
     task test_ordering();
       int kinds [64];
       int currencies [64];
@@ -2877,6 +2895,8 @@ module milvus_nav_tb;
           note($sformatf("fund %0d.2 flagged %0d cycles after its ETF quote with bank 0 saturated", s, wait_seen[s * 64 + 2]));
           if (wait_seen[s * 64 + 2] < 0 || wait_seen[s * 64 + 2] > 2100)
             fail($sformatf("fund %0d.2 waited %0d cycles for evaluation with its bank saturated (bound 2,100)", s, wait_seen[s * 64 + 2]));
+          if (round == 0)
+            steal_phase_check(s * 64 + 2);
           wait_armed[s * 64 + 2] = 1'b0;
         end
       end
