@@ -40,6 +40,7 @@ R24   top ECO, double-width nets, stopped     ECO         --        --          
 R25   top tree's late tail cut on GR (trial)  sign-off    -474.7    -66,140.6   -31.1       1,419   5      3,392          r25_top_clock_tail_trial
 R26   top from synthesis, branch r26          sign-off    -38.3     -140.8      +1.2        1,522   15     3,383          r26_top_rtl_scan_trial
 R27   top clock groups trimmed on GR (trial)  DRT         -27.1     -123.2      -32.0       1,522   113    --             r27_top_clock_groups_trial
+R28   bench: steal phase after reset         RTL         --        --          --          --      --     --             r28_bench_steal_phase
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the

@@ -73,7 +73,7 @@ typical-only SRAM views, so every such figure is an estimate.
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R22, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R22, `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R22, `make reset-sim-final` |
-| Mutants caught | 85% of 30, 70% of 20 | passed at both levels | R21, CI |
+| Mutants caught | 85% of 30, 70% of 20 | slice 100% of 30 and 100% of 20, top 96.7% of 30 and 100% of 20 | R28, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
 | IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%; sign-off `ir` passes again in R22) | R19, R21, R22 |
 | Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.4 mW for the top with its eight slices | R19, R22 |
@@ -122,7 +122,9 @@ Each is a row of `signoff/pending` with its figure.
   driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
   without a buffer, and IR drop 0.72% against 0.5% at the macro clock
   buffers (R19, R21).
-- Two mutants survive with reasons given in R7.
+- One mutant survives, the top-level draw's read enable of a sum macro
+  stuck at 1, which changes no port (R28). The slice-level survivor of R7
+  is caught by the `ordering` run since R28.
 
 ## Tools
 
