@@ -169,7 +169,7 @@ reason = "lockup latches (DLLx1) sit where a top chain passes from pclk flops to
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+reason = "the top's own chains (scan ports 16 to 23) are stitched after placement; the RTL ties scan_out[23:16] low and leaves scan_in[23:16] unread, and wires channels 0 to 15 through the slices"
 
 [power]
 mode    = "func"

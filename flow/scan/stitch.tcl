@@ -504,7 +504,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 
 # Channel k enters at the top's scan_in[k], runs through chain k of every
 # slice in spine order and leaves at scan_out[k]. Each slice ends its chains
-# in its own lockup latch.
+# in its own lockup latch. The RTL wires the channels, and they are only
+# traced here.
 set channel_rows {}
 if {$scan_level ne "nav_slice"} {
     set slice_chains [dict create]
@@ -519,18 +520,22 @@ if {$scan_level ne "nav_slice"} {
         expr {[master_name $inst] eq "nav_slice" ? [$inst getName] : [continue]}
     }]]
     for {set channel 0} {$channel < [dict size $slice_chains]} {incr channel} {
-        set previous_net [input_port_net "scan_in\[$channel\]"]
+        set net [input_port_net "scan_in\[$channel\]"]
         set length 0
         foreach slice $slices {
             set inst [$block findInst $slice]
-            connect_to [$inst findITerm "scan_in\[$channel\]"] $previous_net
-            set out_iterm [$inst findITerm "scan_out\[$channel\]"]
-            detach $out_iterm
-            set previous_net [odb::dbNet_create $block "scan_${slice}_out_$channel"]
-            $out_iterm connect $previous_net
+            if {[[$inst findITerm "scan_in\[$channel\]"] getNet] ne $net} {
+                error "channel $channel does not reach $slice/scan_in\[$channel\]"
+            }
+            set net [[$inst findITerm "scan_out\[$channel\]"] getNet]
+            if {$net eq "NULL"} {
+                error "$slice/scan_out\[$channel\] is not connected"
+            }
             incr length [dict get $slice_chains $channel]
         }
-        merge_into [output_port_net "scan_out\[$channel\]"] $previous_net
+        if {[[$block findBTerm "scan_out\[$channel\]"] getNet] ne $net} {
+            error "scan_out\[$channel\] is not driven by [lindex $slices end]/scan_out\[$channel\]"
+        }
         lappend channel_rows [list $channel $length [llength $slices]]
     }
 }

@@ -102,14 +102,18 @@ module milvus_nav (
     logic [7:0]        slice_done;
     logic [71:0]       slice_fail;
 
-    // reserved port bits and the pre-scan chain ports
+    // reserved port bits
     logic              unused_inputs;
-    logic [7:0][15:0]  unused_scan_out;
 
-    assign unused_inputs = ^{qc_data[127:82], etf_data[63:57], apb_paddr[1:0], scan_in};
+    assign unused_inputs = ^{qc_data[127:82], etf_data[63:57], apb_paddr[1:0], scan_in[23:16]};
 
-    // scan chains are stitched after synthesis
-    assign scan_out = '0;
+    // scan channels 0 to 15 run through the slices in spine order; the top's
+    // own chains (16 to 23) are stitched after placement
+    logic [8:0][15:0]  slice_scan;
+
+    assign slice_scan[0]   = scan_in[15:0];
+    assign scan_out[15:0]  = slice_scan[8];
+    assign scan_out[23:16] = '0;
 
     // ------------------------------------------------------------------------
     // Links
@@ -289,8 +293,8 @@ module milvus_nav (
         .rst_n       (row_rst_n[0]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
-        .scan_in     (16'b0),
-        .scan_out    (unused_scan_out[0]),
+        .scan_in     (slice_scan[0]),
+        .scan_out    (slice_scan[1]),
         .slice_id    (3'd0),
         .qb_valid    (qb_valid_row[0]),
         .qb_data     (qb_data_row[0]),
@@ -320,8 +324,8 @@ module milvus_nav (
         .rst_n       (row_rst_n[1]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
-        .scan_in     (16'b0),
-        .scan_out    (unused_scan_out[1]),
+        .scan_in     (slice_scan[1]),
+        .scan_out    (slice_scan[2]),
         .slice_id    (3'd1),
         .qb_valid    (qb_valid_row[1]),
         .qb_data     (qb_data_row[1]),
@@ -351,8 +355,8 @@ module milvus_nav (
         .rst_n       (row_rst_n[2]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
-        .scan_in     (16'b0),
-        .scan_out    (unused_scan_out[2]),
+        .scan_in     (slice_scan[2]),
+        .scan_out    (slice_scan[3]),
         .slice_id    (3'd2),
         .qb_valid    (qb_valid_row[2]),
         .qb_data     (qb_data_row[2]),
@@ -382,8 +386,8 @@ module milvus_nav (
         .rst_n       (row_rst_n[3]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
-        .scan_in     (16'b0),
-        .scan_out    (unused_scan_out[3]),
+        .scan_in     (slice_scan[3]),
+        .scan_out    (slice_scan[4]),
         .slice_id    (3'd3),
         .qb_valid    (qb_valid_row[3]),
         .qb_data     (qb_data_row[3]),
@@ -413,8 +417,8 @@ module milvus_nav (
         .rst_n       (row_rst_n[0]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
-        .scan_in     (16'b0),
-        .scan_out    (unused_scan_out[4]),
+        .scan_in     (slice_scan[4]),
+        .scan_out    (slice_scan[5]),
         .slice_id    (3'd4),
         .qb_valid    (qb_valid_row[0]),
         .qb_data     (qb_data_row[0]),
@@ -444,8 +448,8 @@ module milvus_nav (
         .rst_n       (row_rst_n[1]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
-        .scan_in     (16'b0),
-        .scan_out    (unused_scan_out[5]),
+        .scan_in     (slice_scan[5]),
+        .scan_out    (slice_scan[6]),
         .slice_id    (3'd5),
         .qb_valid    (qb_valid_row[1]),
         .qb_data     (qb_data_row[1]),
@@ -475,8 +479,8 @@ module milvus_nav (
         .rst_n       (row_rst_n[2]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
-        .scan_in     (16'b0),
-        .scan_out    (unused_scan_out[6]),
+        .scan_in     (slice_scan[6]),
+        .scan_out    (slice_scan[7]),
         .slice_id    (3'd6),
         .qb_valid    (qb_valid_row[2]),
         .qb_data     (qb_data_row[2]),
@@ -506,8 +510,8 @@ module milvus_nav (
         .rst_n       (row_rst_n[3]),
         .test_mode   (test_mode),
         .scan_en     (scan_en),
-        .scan_in     (16'b0),
-        .scan_out    (unused_scan_out[7]),
+        .scan_in     (slice_scan[7]),
+        .scan_out    (slice_scan[8]),
         .slice_id    (3'd7),
         .qb_valid    (qb_valid_row[3]),
         .qb_data     (qb_data_row[3]),
