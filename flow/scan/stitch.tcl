@@ -244,6 +244,18 @@ proc input_port_net {port} {
     return $net
 }
 
+# The net past any chain of buffers that a net feeds alone
+proc past_buffers {net} {
+    while {1} {
+        set loads [lsearch -all -inline -not -exact [$net getITerms] [net_driver $net]]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 ||
+            ![is_buffer [[lindex $loads 0] getInst]]} {
+            return $net
+        }
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+}
+
 proc connect_to {iterm net} {
     detach $iterm
     $iterm connect $net
@@ -531,6 +543,7 @@ if {$scan_level ne "nav_slice"} {
             if {$net eq "NULL"} {
                 error "$slice/scan_out\[$channel\] is not connected"
             }
+            set net [past_buffers $net]
             incr length [dict get $slice_chains $channel]
         }
         if {[[$block findBTerm "scan_out\[$channel\]"] getNet] ne $net} {
