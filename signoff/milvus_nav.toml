@@ -167,7 +167,10 @@ reason = "lockup latches (DLLx1) sit where a top chain passes from pclk flops to
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = [
+    "scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20]", "scan_in[21]", "scan_in[22]", "scan_in[23]",
+    "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]"
+]
 stage  = "layout"
 reason = "the top's own chains (scan ports 16 to 23) are stitched after placement; the RTL ties scan_out[23:16] low and leaves scan_in[23:16] unread, and wires channels 0 to 15 through the slices"
 
