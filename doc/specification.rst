@@ -1176,6 +1176,14 @@ After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The remaining setup misses of the routed slice (R13) are left
 to the ECO stage.
 
+One change has been made to the top's RTL since the freeze, none to the
+slice's. Sign-off's ``equiv`` and ``rtl`` checks of R17 to R22 found the
+slices' 128 scan inputs tied to 0 in the RTL and wired into the channels by
+the stitching, so the RTL now wires scan channels 0 to 15 through the slices
+in spine order (``scan_in[k]`` to chain k of slices 0 to 7 and on to
+``scan_out[k]``), and the stitching only traces them. The top's own chains
+(scan ports 16 to 23) are still stitched after placement.
+
 13 Verification
 ===============
 
