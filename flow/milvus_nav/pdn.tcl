@@ -42,9 +42,20 @@ set m8_offset [strap_offset [expr {$bump_y0 - $quarter}] $core_y0 $pdn_m8_pitch]
 
 # Two M5 pairs lie in the spine, half a pitch either side of its middle.
 # In R17 one pair in the middle left the edge cells on 4.5 um of rail.
-set m5_pair   [expr {$pdn_m5_width + 0.072}]
-set m5_offset [strap_offset [expr {$spine_um - ($pdn_m5_pitch + $m5_pair) / 2.0}] \
-    $core_x0 $pdn_m5_pitch]
+# Each strap's centre sits on an M3 track, so that the 90 nm M3 patch of its
+# via stacks down to the rails covers three tracks whole and clears the next
+# ones by the minimum spacing. In R22 the patches lay 12 nm off the grid,
+# overlapped a fourth track's wires by 6 nm and gave the router's three M3
+# shorts and two M3 spacing markers in the spine. The pair's spacing is
+# 96 nm, so that both centres fall on the grid (pitch 36 nm, first track at
+# 9 nm), as does the 5.4 um pitch.
+set m5_spacing 0.096
+set m5_pair    [expr {$pdn_m5_width + $m5_spacing}]
+set m3_pitch   0.036
+set m3_first   0.009
+set m5_centre  [expr {$spine_um - ($pdn_m5_pitch + $m5_pair) / 2.0}]
+set m5_centre  [expr {$m3_first + $m3_pitch * round(($m5_centre - $m3_first) / $m3_pitch)}]
+set m5_offset  [strap_offset $m5_centre $core_x0 $pdn_m5_pitch]
 
 # One M7 pair runs down the middle of the spine. Straps at 5.4 um pitch,
 # placed symmetrically about the spine, brought the worst drop from 1.6% to
@@ -68,7 +79,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width $pdn_m5_width -spacing 0.072 \
+add_pdn_stripe -grid top -layer M5 -width $pdn_m5_width -spacing $m5_spacing \
     -pitch $pdn_m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width $pdn_m6_width -spacing 0.096 \
     -pitch $pdn_m6_pitch -offset 0.513
