@@ -275,21 +275,20 @@ foreach inst $tree_insts {
 # The slices' registers see the tree's latency to their clock pin plus the
 # view's insertion. The register tree's mean latency is brought to within
 # the tolerance of theirs at the slow corner by delay buffers at the head of
-# whichever tree is early.
+# whichever tree is early (balance.tcl says how each side is measured). The
+# route stage balances them again on the global route.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] balance.tcl]
+
 proc slice_latency {} {
     global slices insertion
-    set sum 0.0
-    foreach name $slices {
-        set sum [expr {$sum + [get_property [get_pins $name/clk] arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $slices] + [dict get $insertion(slow) max]}]
+    return [balance_slice_latency $slices $insertion(slow)]
 }
 
 proc register_latency {} {
-    return [mean_clock_arrival clk slow]
+    return [balance_register_latency]
 }
 
 # Delay buffers go in front of the head of the early tree, one at a time,

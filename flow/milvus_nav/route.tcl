@@ -68,6 +68,92 @@ if {$closed_nets > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Slices against registers on the global route
+# ----------------------------------------------------------------------------
+
+# The tree stage balances the slices' registers against the top's on
+# placement parasitics. On R21's global route the top's register tree came
+# out about 80 ps slower than there (mean late arrival 553.5 ps at the tree
+# stage, 632.4 ps on the global route and 632.1 ps extracted), and the
+# slices' tree, short and wide in the spine, about 16 ps slower: the global
+# route foretold the extracted latencies within 1 ps. The early tree gets a
+# buffer before its head near the clock port, routed in an incremental
+# global route, and the delay cell that brings the two nearest is kept.
+source [file join [file dirname [info script]] balance.tcl]
+set slices [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    $inst getName
+}]]
+set insertion_slow [slice_insertion $::env(SLICE_LIB)]
+
+proc route_balance_gap {} {
+    global slices insertion_slow
+    estimate_parasitics -global_routing
+    return [expr {[balance_slice_latency $slices $insertion_slow] - [balance_register_latency]}]
+}
+
+set route_balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set balance_table [open $report_dir/route_balance.txt w]
+set gap [route_balance_gap]
+puts $balance_table [format "%-28s %+8.1f ps" "slices minus registers" $gap]
+set balance_count 0
+while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
+    lassign [balance_heads $block] slice_head register_head
+    if {$gap < 0} {
+        set head $slice_head
+        set name slice_clk_route_delay$balance_count
+        set side "slice tree"
+    } else {
+        set head $register_head
+        set name clk_route_delay$balance_count
+        set side "register tree"
+    }
+    set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+    set y [expr {[ord::dbu_to_microns [$port_box yMax]] + 3.0 + $balance_count}]
+    global_route -start_incremental
+    set net [get_nets -of_objects [lindex [get_pins $head] 0]]
+    insert_buffer -buffer_cell $slice_tree_delay -net [get_full_name $net] \
+        -load_pins [get_pins $head] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    [$block findNet ${name}_net] setSigType CLOCK
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    # The delay cell that brings the two trees nearest, if any does
+    set tried {}
+    foreach cell $route_balance_cells {
+        replace_cell [get_cells $name] $cell
+        lappend tried [list $cell [route_balance_gap]]
+    }
+    lassign [lindex [lsort -real -index 2 [lmap entry $tried {
+        list {*}$entry [expr {abs([lindex $entry 1])}]
+    }]] 0] best best_gap
+    global_route -start_incremental
+    if {abs($best_gap) < abs($gap)} {
+        replace_cell [get_cells $name] $best
+        set kept 1
+    } else {
+        remove_buffers [get_cells $name]
+        set kept 0
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    set gap [route_balance_gap]
+    if {!$kept} {
+        puts $balance_table [format "%-36s %+8.1f ps (no delay cell before the %s brings them nearer)" "none" $gap $side]
+        break
+    }
+    [$block findInst $name] setPlacementStatus FIRM
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets ${name}_net]
+    puts $balance_table [format "%-36s %+8.1f ps (before the %s)" "$name $best" $gap $side]
+    puts [format "Route balance: %s %s before the %s, slices minus registers %+.1f ps" $name $best $side $gap]
+    incr balance_count
+}
+close $balance_table
+
+# ----------------------------------------------------------------------------
 # Repair on the global route
 # ----------------------------------------------------------------------------
 
@@ -103,9 +189,14 @@ foreach net [$block getNets] {
         lappend clock_nets_held $net
     }
 }
+# Slews and loads are repaired with a margin. On R21's routed top the
+# extracted slews of 25 pins stood over 320 ps (up to 476 ps) that the
+# global route's estimate had put under it.
+set route_slew_margin 15
+set route_cap_margin  10
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 $test_ports
 foreach net $clock_nets_held {
     $net setDoNotTouch 0
