@@ -113,10 +113,24 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
     set x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
     set y [expr {[ord::dbu_to_microns [$port_box yMax]] + 3.0 + $balance_count}]
     global_route -start_incremental
+    # The tree stage fixes its own cells; the head's cells take a buffer
+    # before them only while they are free.
+    set head_cells {}
+    foreach cell [get_cells -of_objects [get_pins $head]] {
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+            lappend head_cells $cell
+        }
+    }
+    if {[llength $head_cells] > 0} {
+        unset_dont_touch $head_cells
+    }
     set net [get_nets -of_objects [lindex [get_pins $head] 0]]
     insert_buffer -buffer_cell $slice_tree_delay -net [get_full_name $net] \
         -load_pins [get_pins $head] -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net
+    if {[llength $head_cells] > 0} {
+        set_dont_touch $head_cells
+    }
     [$block findNet ${name}_net] setSigType CLOCK
     detailed_placement
     global_route -end_incremental -allow_congestion
