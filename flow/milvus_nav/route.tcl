@@ -112,26 +112,23 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
     set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
     set x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
     set y [expr {[ord::dbu_to_microns [$port_box yMax]] + 3.0 + $balance_count}]
+    # The cell is made and wired in the database, as the tree stage builds
+    # the slice tree: the resizer's insert_buffer stops with a floating-point
+    # exception in its legalizer inside an incremental global route.
     global_route -start_incremental
-    # The tree stage fixes its own cells; the head's cells take a buffer
-    # before them only while they are free.
-    set head_cells {}
-    foreach cell [get_cells -of_objects [get_pins $head]] {
-        if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
-            lappend head_cells $cell
-        }
+    set old_net [[[$block findInst [lindex [split [lindex $head 0] /] 0]] findITerm [lindex [split [lindex $head 0] /] 1]] getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $slice_tree_delay] $name]
+    $inst setLocation [expr {[ord::microns_to_dbu $x] - [[$inst getMaster] getWidth] / 2}] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    foreach pin $head {
+        set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]]
+        $iterm disconnect
+        $iterm connect $new_net
     }
-    if {[llength $head_cells] > 0} {
-        unset_dont_touch $head_cells
-    }
-    set net [get_nets -of_objects [lindex [get_pins $head] 0]]
-    insert_buffer -buffer_cell $slice_tree_delay -net [get_full_name $net] \
-        -load_pins [get_pins $head] -location [list $x $y] \
-        -buffer_name $name -net_name ${name}_net
-    if {[llength $head_cells] > 0} {
-        set_dont_touch $head_cells
-    }
-    [$block findNet ${name}_net] setSigType CLOCK
+    [$inst findITerm A] connect $old_net
+    [$inst findITerm Y] connect $new_net
+    $new_net setSigType CLOCK
     detailed_placement
     global_route -end_incremental -allow_congestion
     # The delay cell that brings the two trees nearest, if any does
@@ -148,7 +145,13 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
         replace_cell [get_cells $name] $best
         set kept 1
     } else {
-        remove_buffers [get_cells $name]
+        foreach pin $head {
+            set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]]
+            $iterm disconnect
+            $iterm connect $old_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $new_net
         set kept 0
     }
     detailed_placement
