@@ -121,14 +121,25 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
     $inst setLocation [expr {[ord::microns_to_dbu $x] - [[$inst getMaster] getWidth] / 2}] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     set new_net [odb::dbNet_create $block ${name}_net]
+    # The tree stage fixes its own cells; those at the head are freed while
+    # they are wired to the new cell.
+    set fixed {}
     foreach pin $head {
-        set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]]
+        set head_inst [$block findInst [lindex [split $pin /] 0]]
+        if {[$head_inst isDoNotTouch]} {
+            $head_inst setDoNotTouch 0
+            lappend fixed $head_inst
+        }
+        set iterm [$head_inst findITerm [lindex [split $pin /] 1]]
         $iterm disconnect
         $iterm connect $new_net
     }
     [$inst findITerm A] connect $old_net
     [$inst findITerm Y] connect $new_net
     $new_net setSigType CLOCK
+    foreach head_inst $fixed {
+        $head_inst setDoNotTouch 1
+    }
     detailed_placement
     global_route -end_incremental -allow_congestion
     # The delay cell that brings the two trees nearest, if any does
@@ -145,10 +156,16 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
         replace_cell [get_cells $name] $best
         set kept 1
     } else {
+        foreach head_inst $fixed {
+            $head_inst setDoNotTouch 0
+        }
         foreach pin $head {
             set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]]
             $iterm disconnect
             $iterm connect $old_net
+        }
+        foreach head_inst $fixed {
+            $head_inst setDoNotTouch 1
         }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $new_net
