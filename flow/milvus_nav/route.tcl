@@ -77,8 +77,8 @@ if {$closed_nets > 0} {
 # stage, 632.4 ps on the global route and 632.1 ps extracted), and the
 # slices' tree, short and wide in the spine, about 16 ps slower: the global
 # route foretold the extracted latencies within 1 ps. The early tree gets a
-# buffer before its head near the clock port, routed in an incremental
-# global route, and the delay cell that brings the two nearest is kept.
+# buffer before its head, routed in an incremental global route, and the
+# delay cell that brings the two nearest is kept.
 source [file join [file dirname [info script]] balance.tcl]
 set slices [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $slice_master} continue
@@ -109,9 +109,12 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
         set name clk_route_delay$balance_count
         set side "register tree"
     }
-    set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-    set x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-    set y [expr {[ord::dbu_to_microns [$port_box yMax]] + 3.0 + $balance_count}]
+    # The cell stands beside the head's first cell, so that it drives a short
+    # net and its delay is mostly its own: driving the spine from the clock
+    # port, the smallest step was about 40 ps.
+    set head_box [[$block findInst [lindex [split [lindex $head 0] /] 0]] getBBox]
+    set x [ord::dbu_to_microns [$head_box xMin]]
+    set y [ord::dbu_to_microns [$head_box yMin]]
     # The cell is made and wired in the database, as the tree stage builds
     # the slice tree: the resizer's insert_buffer stops with a floating-point
     # exception in its legalizer inside an incremental global route.
@@ -143,9 +146,15 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
     detailed_placement
     global_route -end_incremental -allow_congestion
     # The delay cell that brings the two trees nearest, if any does
+    # Each trial is legalized and routed inside an incremental global route:
+    # a cell swapped outside one leaves the estimator's invalid nets behind,
+    # and the later repair stops with EST-0104.
     set tried {}
     foreach cell $route_balance_cells {
+        global_route -start_incremental
         replace_cell [get_cells $name] $cell
+        detailed_placement
+        global_route -end_incremental -allow_congestion
         lappend tried [list $cell [route_balance_gap]]
     }
     lassign [lindex [lsort -real -index 2 [lmap entry $tried {
