@@ -163,6 +163,13 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
     global_route -start_incremental
     if {abs($best_gap) < abs($gap)} {
         replace_cell [get_cells $name] $best
+        detailed_placement
+        # Fixed inside the incremental route: a database change after the
+        # last estimate leaves nets that the estimator counts as invalid,
+        # and the repair then stops with EST-0104.
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        $new_net setDoNotTouch 1
         set kept 1
     } else {
         foreach head_inst $fixed {
@@ -187,9 +194,6 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
         puts $balance_table [format "%-36s %+8.1f ps (no delay cell before the %s brings them nearer)" "none" $gap $side]
         break
     }
-    [$block findInst $name] setPlacementStatus FIRM
-    set_dont_touch [get_cells $name]
-    set_dont_touch [get_nets ${name}_net]
     puts $balance_table [format "%-36s %+8.1f ps (before the %s)" "$name $best" $gap $side]
     puts [format "Route balance: %s %s before the %s, slices minus registers %+.1f ps" $name $best $side $gap]
     incr balance_count
@@ -239,6 +243,9 @@ set route_slew_margin 15
 set route_cap_margin  10
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
+# The estimate is made again after the last change to the database, so that
+# the repair starts with no net that the estimator holds invalid (EST-0104).
+estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 $test_ports
 foreach net $clock_nets_held {
