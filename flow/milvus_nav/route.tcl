@@ -68,6 +68,74 @@ if {$closed_nets > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair on the global route
+# ----------------------------------------------------------------------------
+
+proc report_global_timing {file_name} {
+    sta::redirect_file_begin $file_name
+    foreach corner {slow fast} {
+        puts "Corner $corner"
+        report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+        report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+    }
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+    sta::redirect_file_end
+}
+
+estimate_parasitics -global_routing
+report_global_timing $report_dir/route_global_before_repair.txt
+
+# The resizer routes the nets that it changes as it goes. Legalization
+# then runs inside an incremental global route, so that only the nets that
+# it moves are routed again. A full second route moves the clock nets in
+# the congested spine and undoes the hold repair (R20, section 2.2 of its
+# record). Tried on R20's tree: setup -22.2 to -2.5 ps at SS, hold -56.8 ps
+# at FF with 563 endpoints (TNS -9,823.5 ps) to one endpoint at -55.6 ps,
+# with 39 slew buffers and about 490 hold buffers.
+set clock_nets_held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend clock_nets_held $net
+    }
+}
+# Slews and loads are repaired with a margin. On R21's routed top the
+# extracted slews of 25 pins stood over 320 ps (up to 476 ps) that the
+# global route's estimate had put under it.
+set route_slew_margin 15
+set route_cap_margin  10
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 $test_ports
+foreach net $clock_nets_held {
+    $net setDoNotTouch 0
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0 \
+    -max_buffer_percent $repair_hold_buffers
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/route_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_global_timing $report_dir/route_global_timing.txt
+
+# ----------------------------------------------------------------------------
 # Slices against registers on the global route
 # ----------------------------------------------------------------------------
 
@@ -78,7 +146,10 @@ if {$closed_nets > 0} {
 # slices' tree, short and wide in the spine, about 16 ps slower: the global
 # route foretold the extracted latencies within 1 ps. The early tree gets a
 # buffer before its head, routed in an incremental global route, and the
-# delay cell that brings the two nearest is kept.
+# delay cell that brings the two nearest is kept. This comes after the
+# repair: once a cell has been added in the database, the next repair in
+# the session stopped with EST-0104 (inconsistent parasitics state), so the
+# ECO repairs what the balance moves, on the extracted route.
 source [file join [file dirname [info script]] balance.tcl]
 set slices [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $slice_master} continue
@@ -200,76 +271,8 @@ while {abs($gap) > $slice_tree_tolerance && $balance_count < 4} {
 }
 close $balance_table
 
-# ----------------------------------------------------------------------------
-# Repair on the global route
-# ----------------------------------------------------------------------------
-
-proc report_global_timing {file_name} {
-    sta::redirect_file_begin $file_name
-    foreach corner {slow fast} {
-        puts "Corner $corner"
-        report_checks -path_delay max -scenes $corner -format slack_only -digits 1
-        report_checks -path_delay min -scenes $corner -format slack_only -digits 1
-    }
-    report_tns -max -digits 1
-    report_tns -min -digits 1
-    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-    report_check_types -max_slew -max_capacitance -violators
-    sta::redirect_file_end
-}
-
 estimate_parasitics -global_routing
-report_global_timing $report_dir/route_global_before_repair.txt
-
-# The resizer routes the nets that it changes as it goes. Legalization
-# then runs inside an incremental global route, so that only the nets that
-# it moves are routed again. A full second route moves the clock nets in
-# the congested spine and undoes the hold repair (R20, section 2.2 of its
-# record). Tried on R20's tree: setup -22.2 to -2.5 ps at SS, hold -56.8 ps
-# at FF with 563 endpoints (TNS -9,823.5 ps) to one endpoint at -55.6 ps,
-# with 39 slew buffers and about 490 hold buffers.
-set clock_nets_held {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend clock_nets_held $net
-    }
-}
-# Slews and loads are repaired with a margin. On R21's routed top the
-# extracted slews of 25 pins stood over 320 ps (up to 476 ps) that the
-# global route's estimate had put under it.
-set route_slew_margin 15
-set route_cap_margin  10
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-# The estimate is made again after the last change to the database, so that
-# the repair starts with no net that the estimator holds invalid (EST-0104).
-estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-set_case_analysis 0 $test_ports
-foreach net $clock_nets_held {
-    $net setDoNotTouch 0
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/route_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0 \
-    -max_buffer_percent $repair_hold_buffers
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/route_congestion_timing.rpt
-
-estimate_parasitics -global_routing
-report_global_timing $report_dir/route_global_timing.txt
+report_global_timing $report_dir/route_global_balanced.txt
 
 write_guides $out_dir/route.guide
 write_db $out_dir/5_1_global_route.odb
