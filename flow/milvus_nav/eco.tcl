@@ -185,8 +185,9 @@ proc eco_upsize_drivers {slew_target rounds} {
             }
             set inst [get_cells -of_objects $driver]
             set db_inst [sta::sta_to_db_inst $inst]
+            set db_net [sta::sta_to_db_net $net]
             if {[$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock] ||
-                [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                [$db_net getSigType] eq "CLOCK"} {
                 puts "ECO: [get_full_name $net] is a clock net or has a fixed driver and is left"
                 continue
             }
@@ -214,6 +215,9 @@ proc eco_upsize_drivers {slew_target rounds} {
                 dict set resized [get_full_name $inst] $new
                 set changed 1
             }
+            if {!$fixed} {
+                dict set ::eco_wire_bound [$db_net getName] $db_net
+            }
         }
         if {!$changed} {
             break
@@ -227,8 +231,22 @@ proc eco_upsize_drivers {slew_target rounds} {
 # scan_en's again for hold, as after the tree.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
+set eco_wire_bound {}
 set eco_upsized [eco_upsize_drivers $eco_slew_target_ps 3]
 puts "ECO: [dict size $eco_upsized] drivers upsized for slew or load"
+
+# Nets that stay over the target with the family's strongest driver are
+# bound by the wire's resistance. Their driver is resized, so they are
+# routed again in any case, and they are routed at twice the minimum width
+# on M2 to M7. In R22 three such nets kept six pins at 337 to 390 ps.
+set eco_wide_widths {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+if {[dict size $eco_wire_bound] > 0} {
+    create_ndr -name eco_wide -width $eco_wide_widths
+    foreach net [dict values $eco_wire_bound] {
+        assign_ndr -ndr eco_wide -net [$net getName]
+        puts "ECO: [$net getName] routed at double width"
+    }
+}
 read_constraints
 
 # Long nets with setup slack to spare keep their wires through the timing
@@ -338,6 +356,9 @@ if {$eco_attempt >= 3} {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net [dict values $eco_wire_bound] {
+    dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
