@@ -16,7 +16,7 @@ set eco_hold_margin  5
 # hold buffers, 2,807 nets rerouted) the violations went 5,423, 675, 485,
 # 87, 35, 33, 32 and 32 in the first eight, and each later round took about
 # 2.8 minutes, nearly all on one thread. In R22 the 20 rounds went from 28
-# violations after round 12 to 16 after round 20, in 25 of the 78.7 min.
+# violations after round 12 to 16 after round 20, in about 24 of its 78.7 min.
 set eco_route_rounds 12
 
 # As in the slice, the ECO's detailed route can stop with DRT-1231 (a pin
