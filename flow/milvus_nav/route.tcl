@@ -283,11 +283,11 @@ write_db $out_dir/5_1_global_route.odb
 
 # The detailed router takes its layers from set_routing_layers. M8 is
 # taken out again, so that no repair can reach it.
-# The rounds stop at 40: in R15 the violations stood at 8 from round 33 and
-# at 6 from round 43, and the router's main thread then worked alone for more
-# than 25 minutes in round 49 without output or end.
+# The rounds stop at 13 and the ECO's detailed route takes the rest. In
+# R23 the violations stood at 87 after round 13, and one worker of round 14
+# then ran alone for 57 minutes, and one of round 15 for more than an hour.
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-set route_drc_rounds_kept 40
+set route_drc_rounds_kept 13
 detailed_route -output_drc $report_dir/route_drc.rpt \
     -output_maze $out_dir/route_maze.log \
     -droute_end_iter $route_drc_rounds_kept -verbose 1
