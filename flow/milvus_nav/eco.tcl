@@ -331,6 +331,74 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# ----------------------------------------------------------------------------
+# Slice edge strips
+# ----------------------------------------------------------------------------
+
+# The first M3 track outside each slice's inner edge lies 27 nm from the
+# slice's M1 to M3 obstruction, so an M3 wire there meets spacing, but the M2
+# enclosure of a V2 on it comes within 13 nm of the obstruction's M2 (18 nm
+# needed). R22's ECO left 11 such markers that its rounds did not clear. That
+# track is closed by an M3 obstruction while the router runs, nets with wires
+# or vias within 50 nm of the edge lose them, and the obstructions are
+# removed before the database is written.
+set strip_width_dbu 36
+set strip_reach_dbu 50
+set strip_layer [[ord::get_db_tech] findLayer M3]
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set strips {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 < $die_centre} {
+        lappend strips [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip_width_dbu}] [$box yMax] \
+                            [$box xMax] [expr {[$box xMax] + $strip_reach_dbu}]]
+    } else {
+        lappend strips [list [expr {[$box xMin] - $strip_width_dbu}] [$box yMin] [$box xMin] [$box yMax] \
+                            [expr {[$box xMin] - $strip_reach_dbu}] [$box xMin]]
+    }
+}
+set strip_obstructions {}
+foreach strip $strips {
+    lappend strip_obstructions [odb::dbObstruction_create $block $strip_layer {*}[lrange $strip 0 3]]
+}
+
+set strip_nets 0
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+        while {!$hit && [$iterator getNextShape $shape]} {
+            set layer [$shape cget -layer]
+            if {$layer ne "NULL" && [$layer getName] ni {M2 M3}} {
+                continue
+            }
+            set rect [$shape cget -shape]
+            foreach strip $strips {
+                lassign $strip x1 y1 x2 y2 reach_low reach_high
+                if {[$rect xMax] > $reach_low && [$rect xMin] < $reach_high &&
+                    [$rect yMax] > $y1 && [$rect yMin] < $y2} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+    }
+    if {$hit} {
+        dict set touched [$net getName] $net
+        incr strip_nets
+    }
+}
+puts "ECO: [llength $strips] edge strips on M3, $strip_nets nets with wires beside them"
+
 set named_pins {}
 if {[file exists $eco_pins_file]} {
     set channel [open $eco_pins_file]
@@ -383,6 +451,9 @@ if {[catch {detailed_route -droute_end_iter $eco_route_rounds \
     }
     puts "ECO: detailed route stopped on attempt $eco_attempt: $message"
     exit 3
+}
+foreach obstruction $strip_obstructions {
+    odb::dbObstruction_destroy $obstruction
 }
 write_db $out_dir/5_3_eco.odb
 
