@@ -94,8 +94,8 @@ TOP_PLACE_INPUTS := $(TOP_OUT)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)
 TOP_CTS_INPUTS   := $(TOP_OUT)/3_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/setup.tcl \
                     flow/lib/kit.tcl flow/lib/clock.tcl flow/lib/names.tcl flow/scan/reorder.tcl \
                     $(TOP_OUT)/scan_chains.rpt $(TOP_SDC_FILES)
-TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/balance.tcl \
-                    $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
+TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/retap.tcl \
+                    $(TOP_FLOW)/setup.tcl flow/lib/clock.tcl $(TOP_SDC_FILES)
 TOP_ECO_INPUTS   := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl \
                     $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
 TOP_FINAL_INPUTS := $(TOP_OUT)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \

@@ -136,6 +136,27 @@ estimate_parasitics -global_routing
 report_global_timing $report_dir/route_global_timing.txt
 
 # ----------------------------------------------------------------------------
+# Late branches of the register tree
+# ----------------------------------------------------------------------------
+
+# On the global route the register tree has a late tail that placement's
+# estimate does not show: leaves hung 70 to 110 um from their parent in the
+# spine, and clock gates behind the builder's chains of delay buffers. Such
+# leaves are split onto a buffer of their own and such gates take their
+# clock from an earlier tree net close by (retap.tcl). Tried on R23's global
+# route: the top's registers at SS went from 682.5 ps (99th percentile) and
+# 714.9 ps (latest) to 600.5 and 613.8 ps, with one leaf group split and 13
+# gates moved. This comes before the balance, which then sees the new tree.
+source [file join [file dirname [info script]] .. lib clock.tcl]
+source [file join [file dirname [info script]] retap.tcl]
+set retap_estimate  -global_routing
+set retap_leaf_late 40
+set retap_gate_late 25
+set retap_reach_um  20
+flow_split_late_leaves clk $retap_leaf_late BUFx12f_ASAP7_75t_L 6
+flow_retap_late_gates  clk $retap_gate_late $retap_reach_um 16
+
+# ----------------------------------------------------------------------------
 # Slices against registers on the global route
 # ----------------------------------------------------------------------------
 
