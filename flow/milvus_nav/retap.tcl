@@ -322,3 +322,65 @@ proc flow_split_late_leaves {port late_ps cell rounds} {
     puts "FLOW clock: $split late leaf groups split"
     return $split
 }
+
+# A clock gate whose registers arrive more than early_ps before the ungated
+# median gets a delay buffer after its output, as the tree stage does with
+# placement's estimate. A gate moved by flow_retap_late_gates can land early
+# (u_fx.g_entry[0] by 37.5 ps on R25's global route). With retap_estimate
+# empty the caller keeps its own parasitics and incremental route.
+proc flow_delay_early_gates {port buffer_master early_ps rounds} {
+    global retap_estimate
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set root   [[$block findBTerm $port] getNet]
+    set added  0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {$retap_estimate ne ""} {
+            estimate_parasitics $retap_estimate
+        }
+        set arrivals [lsort -real [lmap pin [flow_clock_sinks $root 1] {
+            get_property [get_pins $pin] arrival_max_rise
+        }]]
+        set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        set early_gates {}
+        foreach inst [$block getInsts] {
+            if {![string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set sinks [flow_clock_sinks [[$inst findITerm GCLK] getNet] 0]
+            if {[llength $sinks] > 0 && $median - [flow_mean_arrival $sinks] > $early_ps} {
+                lappend early_gates [list $inst [expr {$median - [flow_mean_arrival $sinks]}]]
+            }
+        }
+        if {[llength $early_gates] == 0} {
+            break
+        }
+        if {$retap_estimate ne ""} {
+            global_route -start_incremental
+        }
+        foreach entry $early_gates {
+            lassign $entry gate early
+            set gclk [$gate findITerm GCLK]
+            set name clkdly_late_$added
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $master $name]
+            lassign [$gate getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set old_net [$gclk getNet]
+            $gclk disconnect
+            $gclk connect $net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $old_net
+            puts [format "FLOW clock: %s %.1f ps early, %s after it" [$gate getName] $early $name]
+            incr added
+        }
+        if {$retap_estimate ne ""} {
+            detailed_placement
+            global_route -end_incremental -allow_congestion
+        }
+    }
+    puts "FLOW clock: $added delay buffers after early gates"
+    return $added
+}
