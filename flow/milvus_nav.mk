@@ -97,7 +97,7 @@ TOP_CTS_INPUTS   := $(TOP_OUT)/3_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balanc
 TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/retap.tcl \
                     $(TOP_FLOW)/setup.tcl flow/lib/clock.tcl $(TOP_SDC_FILES)
 TOP_ECO_INPUTS   := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl \
-                    $(TOP_FLOW)/retap.tcl $(TOP_FLOW)/setup.tcl flow/lib/clock.tcl $(TOP_SDC_FILES)
+                    $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
 TOP_FINAL_INPUTS := $(TOP_OUT)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
                     $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)
 TOP_GDS_INPUTS   := $(TOP_OUT)/6_final.def $(TOP_FLOW)/gds.py flow/lib/def_stubs.py $(TOP_KIT_GDS) $(TOP_KIT_LYT)

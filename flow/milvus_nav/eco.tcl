@@ -86,18 +86,6 @@ foreach {layers adjustment} $route_adjustments {
 set_global_routing_layer_adjustment $route_estimate_closed 1.0
 global_route -start_incremental
 
-# Early gated branches
-# A clock gate that the route stage moved to an earlier tree net can land
-# early: on R25's global route u_fx.g_entry[0]'s 24 registers came 37.5 ps
-# ahead of its aim and were the top's earliest by 25 ps. Each gate whose
-# registers stand more than a buffer's delay ahead of the ungated median on
-# the extracted route gets a delay buffer after it (retap.tcl).
-source [file join [file dirname [info script]] .. lib clock.tcl]
-source [file join [file dirname [info script]] retap.tcl]
-set retap_estimate ""
-set eco_gate_early_ps 12.0
-flow_delay_early_gates clk $cts_delay_buffer $eco_gate_early_ps 3
-
 # The clock tree is final and its nets keep their wires.
 set held_nets {}
 foreach net [$block getNets] {
