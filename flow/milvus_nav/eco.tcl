@@ -207,9 +207,15 @@ proc eco_upsize_drivers {slew_target rounds} {
                     break
                 }
             }
+            # Where no cell of the family meets the target the wire sets the
+            # slew, and the driver keeps its cell. In R25 such an upsize
+            # rerouted the driver's input net, a reset net, through the spine.
+            if {!$fixed} {
+                replace_cell $inst $old
+            }
             set new [[$db_inst getMaster] getName]
             puts [format "ECO: %-40s %-22s -> %-22s slew %.1f ps%s" [get_full_name $inst] \
-                      $old $new [eco_net_slew $net] [expr {$fixed ? "" : ", strongest cell"}]]
+                      $old $new [eco_net_slew $net] [expr {$fixed ? "" : ", wire-bound, kept"}]]
             if {$new ne $old} {
                 dict set resized [get_full_name $inst] $new
                 set changed 1
