@@ -322,3 +322,266 @@ proc flow_split_late_leaves {port late_ps cell rounds} {
     puts "FLOW clock: $split late leaf groups split"
     return $split
 }
+
+# Clock gates and leaf buffers of the ungated tree, each with the registers
+# behind it
+proc retap_groups {tree} {
+    set groups {}
+    dict for {name net} $tree {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set sinks [flow_clock_sinks [[$inst findITerm GCLK] getNet] 0]
+            } elseif {[string match BUF* $master]} {
+                set sinks [retap_leaf_sinks $inst]
+            } else {
+                continue
+            }
+            if {[llength $sinks] > 0} {
+                lappend groups [list $iterm $sinks]
+            }
+        }
+    }
+    return $groups
+}
+
+# Groups whose registers arrive more than early_ps before the ungated
+# median get a delay buffer in front of their gate or leaf buffer, one more
+# a round while they stay early. A buffer that leaves its group more than
+# early_ps late is taken out again. On R26's global route the gated
+# branches of flag merge slice 6 arrived 25 to 40 ps ahead of the median,
+# and in the routed top they launched onto scan and data paths whose hold
+# misses the ECO had to buffer (528 endpoints).
+proc flow_delay_early_groups {port early_ps cell rounds} {
+    global retap_estimate
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set root   [[$block findBTerm $port] getNet]
+    set added  0
+    set serial 0
+    set settled {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics $retap_estimate
+        set arrivals [lsort -real [lmap pin [flow_clock_sinks $root 1] {
+            get_property [get_pins $pin] arrival_max_rise
+        }]]
+        set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        set early {}
+        foreach group [retap_groups [retap_tree_nets $root]] {
+            lassign $group head sinks
+            set gap [expr {$median - [flow_mean_arrival $sinks]}]
+            if {$gap > $early_ps && ![dict exists $settled [retap_pin_name $head]]} {
+                lappend early [list $head $sinks $gap]
+            }
+        }
+        if {[llength $early] == 0} {
+            break
+        }
+
+        retap_edit_begin
+        set inserted {}
+        foreach entry $early {
+            lassign $entry head sinks gap
+            set inst [$head getInst]
+            while {[$block findInst clkbuf_early_$serial] ne "NULL"} {
+                incr serial
+            }
+            set name clkbuf_early_$serial
+            set buffer [odb::dbInst_create $block $master $name]
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set parent [$head getNet]
+            [$buffer findITerm A] connect $parent
+            $head disconnect
+            $head connect $net
+            [$buffer findITerm Y] connect $net
+            lappend inserted [list $head $sinks $gap $buffer $net $parent]
+            incr added
+        }
+        retap_edit_end
+
+        estimate_parasitics $retap_estimate
+        set undo {}
+        foreach entry $inserted {
+            lassign $entry head sinks gap buffer net parent
+            set after [expr {$median - [flow_mean_arrival $sinks]}]
+            set what [retap_pin_name $head]
+            if {$after < -$early_ps} {
+                lappend undo $entry
+                dict set settled $what 1
+                puts [format "FLOW clock: %s %.1f ps early, a delay buffer makes it %.1f ps late and is taken out" \
+                          $what $gap [expr {-$after}]]
+            } else {
+                puts [format "FLOW clock: %s %.1f ps early, delay buffer %s, now %+.1f ps" \
+                          $what $gap [$buffer getName] [expr {-$after}]]
+            }
+        }
+        if {[llength $undo] > 0} {
+            retap_edit_begin
+            foreach entry $undo {
+                lassign $entry head sinks gap buffer net parent
+                $head disconnect
+                $head connect $parent
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                incr added -1
+            }
+            retap_edit_end
+        }
+    }
+    puts "FLOW clock: $added delay buffers before early groups"
+    return $added
+}
+
+# The delay buffer after a clock gate that the tree stage added (clkdly_*),
+# first in the chain, if any
+proc retap_gate_delay_buffer {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    if {[llength $loads] != 1} {
+        return NULL
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clkdly_* [$inst getName]]} {
+        return NULL
+    }
+    return $inst
+}
+
+# Groups whose registers arrive more than late_ps after the ungated median
+# are lifted one stage: a gate loses the first delay buffer that the tree
+# stage put after it, and a gate or leaf buffer without one takes its clock
+# from the net that drives its parent. A lift that leaves its group more
+# than late_ps early, or later than before, is taken back. On R26's global
+# route the leaves in the channels, 56 to 108 um from their parent in the
+# spine, came out 40 to 64 ps late, and flag merge slice 5's gates, behind
+# two delay buffers each, about 36 ps late.
+proc flow_lift_late_groups {port late_ps rounds} {
+    global retap_estimate
+    set block  [ord::get_db_block]
+    set root   [[$block findBTerm $port] getNet]
+    set lifted 0
+    set removed 0
+    set settled {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics $retap_estimate
+        set arrivals [lsort -real [lmap pin [flow_clock_sinks $root 1] {
+            get_property [get_pins $pin] arrival_max_rise
+        }]]
+        set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        set late {}
+        foreach group [retap_groups [retap_tree_nets $root]] {
+            lassign $group head sinks
+            set gap [expr {[flow_mean_arrival $sinks] - $median}]
+            if {$gap > $late_ps && ![dict exists $settled [retap_pin_name $head]]} {
+                lappend late [list $head $sinks $gap]
+            }
+        }
+        if {[llength $late] == 0} {
+            break
+        }
+
+        retap_edit_begin
+        set edits {}
+        foreach entry $late {
+            lassign $entry head sinks gap
+            set inst [$head getInst]
+            set delay NULL
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set delay [retap_gate_delay_buffer $inst]
+            }
+            if {$delay ne "NULL"} {
+                set from [[$delay findITerm A] getNet]
+                set to   [[$delay findITerm Y] getNet]
+                set moved [lmap iterm [$to getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set iterm
+                }]
+                [$delay findITerm A] disconnect
+                foreach iterm $moved {
+                    $iterm disconnect
+                    $iterm connect $from
+                }
+                lappend edits [list bypass $entry $delay $from $to $moved]
+                continue
+            }
+            set parent [$head getNet]
+            set driver [$parent getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL" ||
+                [[$input getNet] getSigType] ne "CLOCK"} {
+                continue
+            }
+            $head disconnect
+            $head connect [$input getNet]
+            lappend edits [list retap $entry $parent]
+        }
+        retap_edit_end
+
+        estimate_parasitics $retap_estimate
+        set undo {}
+        foreach edit $edits {
+            lassign [lindex $edit 1] head sinks gap
+            set after [expr {[flow_mean_arrival $sinks] - $median}]
+            set what [retap_pin_name $head]
+            if {$after < -$late_ps || $after > $gap - 5.0} {
+                lappend undo $edit
+                dict set settled $what 1
+                puts [format "FLOW clock: %s %.1f ps late, %s gives %+.1f ps and is taken back" \
+                          $what $gap [lindex $edit 0] $after]
+            } else {
+                puts [format "FLOW clock: %s %.1f ps late, %s, now %+.1f ps" \
+                          $what $gap [lindex $edit 0] $after]
+            }
+        }
+        retap_edit_begin
+        foreach edit $undo {
+            if {[lindex $edit 0] eq "bypass"} {
+                lassign $edit kind entry delay from to moved
+                foreach iterm $moved {
+                    $iterm disconnect
+                    $iterm connect $to
+                }
+                [$delay findITerm A] connect $from
+            } else {
+                lassign $edit kind entry parent
+                set head [lindex $entry 0]
+                $head disconnect
+                $head connect $parent
+            }
+        }
+        foreach edit $edits {
+            if {[lsearch -exact $undo $edit] >= 0} {
+                continue
+            }
+            incr lifted
+            if {[lindex $edit 0] eq "bypass"} {
+                lassign $edit kind entry delay from to moved
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $to
+                incr removed
+            } else {
+                incr removed [retap_prune [lindex $edit 2]]
+            }
+        }
+        retap_edit_end
+    }
+    puts "FLOW clock: $lifted late groups lifted, $removed buffers removed"
+    return $lifted
+}

@@ -156,6 +156,20 @@ set retap_reach_um  20
 flow_split_late_leaves clk $retap_leaf_late BUFx12f_ASAP7_75t_L 6
 flow_retap_late_gates  clk $retap_gate_late $retap_reach_um 16
 
+# What is left of the spread is narrowed group by group, a group being a
+# clock gate or a leaf buffer of the ungated tree with its registers. Early
+# groups get a delay buffer before them, late ones take their clock one
+# stage up the tree, and a second pass delays the groups that the lift has
+# left early. Tried on R26's global route after its balance: the top's clk
+# registers went from 466.5-577.1 ps to 489.3-549.4 ps (1st to 99th
+# percentile 470.8-544.9 ps to 496.9-538.9 ps), with 26 delay buffers and
+# 19 groups lifted.
+set retap_group_early 15
+set retap_group_late  20
+flow_delay_early_groups clk $retap_group_early BUFx2_ASAP7_75t_L 4
+flow_lift_late_groups   clk $retap_group_late 3
+flow_delay_early_groups clk $retap_group_early BUFx2_ASAP7_75t_L 4
+
 # ----------------------------------------------------------------------------
 # Slices against registers on the global route
 # ----------------------------------------------------------------------------
