@@ -386,6 +386,90 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $strips] edge strips on M3, $strip_nets nets with wires beside them"
 
+# ----------------------------------------------------------------------------
+# Strap-pair gaps
+# ----------------------------------------------------------------------------
+
+# The top grid's M5 straps come in VSS/VDD pairs 96 nm apart. The router
+# counts that gap as room for one M5 wire, but the sign-off deck's spacing to
+# a wide strap does not: in R26 the router put fl_ready[1] into the gap of
+# the spine's pair where it crosses the lower row channel, which gave two M5
+# spacing and two "M4 may not bend" markers there. Each gap of at most
+# 150 nm between two supply straps of M5 is closed by an M5 obstruction while
+# the router runs, nets with M5 wires in a gap lose them, and the
+# obstructions are removed before the database is written.
+set gap_max_dbu 150
+set gap_layer [[ord::get_db_tech] findLayer M5]
+set gap_straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $gap_layer} {
+                continue
+            }
+            lappend gap_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set gap_straps [lsort -integer -index 0 $gap_straps]
+set gaps {}
+set gap_count [llength $gap_straps]
+for {set i 0} {$i < $gap_count} {incr i} {
+    lassign [lindex $gap_straps $i] ax1 ay1 ax2 ay2
+    for {set j [expr {$i + 1}]} {$j < $gap_count} {incr j} {
+        lassign [lindex $gap_straps $j] bx1 by1 bx2 by2
+        if {$bx1 - $ax2 > $gap_max_dbu} {
+            break
+        }
+        set gy1 [expr {max($ay1, $by1)}]
+        set gy2 [expr {min($ay2, $by2)}]
+        if {$bx1 > $ax2 && $gy2 > $gy1} {
+            lappend gaps [list $ax2 $gy1 $bx1 $gy2]
+        }
+    }
+}
+set gaps [lsort -unique $gaps]
+if {[llength $gaps] == 0} {
+    error "eco: no gap between M5 supply straps found; the grid has changed"
+}
+set gap_obstructions {}
+foreach gap $gaps {
+    lappend gap_obstructions [odb::dbObstruction_create $block $gap_layer {*}$gap]
+}
+set gap_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+        while {!$hit && [$iterator getNextShape $shape]} {
+            if {[$shape cget -layer] ne $gap_layer} {
+                continue
+            }
+            set rect [$shape cget -shape]
+            foreach gap $gaps {
+                lassign $gap x1 y1 x2 y2
+                if {[$rect xMax] > $x1 && [$rect xMin] < $x2 &&
+                    [$rect yMax] > $y1 && [$rect yMin] < $y2} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+    }
+    if {$hit} {
+        dict set touched [$net getName] $net
+        incr gap_nets
+    }
+}
+puts "ECO: [llength $gaps] M5 strap-pair gaps closed, $gap_nets nets with M5 wires in them"
+
 set named_pins {}
 if {[file exists $eco_pins_file]} {
     set channel [open $eco_pins_file]
@@ -436,7 +520,7 @@ if {[catch {detailed_route -droute_end_iter $eco_route_rounds \
     puts "ECO: detailed route stopped on attempt $eco_attempt: $message"
     exit 3
 }
-foreach obstruction $strip_obstructions {
+foreach obstruction [concat $strip_obstructions $gap_obstructions] {
     odb::dbObstruction_destroy $obstruction
 }
 write_db $out_dir/5_3_eco.odb
