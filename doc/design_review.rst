@@ -160,7 +160,10 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        11.4 ps, whole chip 119.8 ps at SS and 82.7 ps at FF) is on a branch
        whose setup is broken and has not been merged, and so is the trial
        R26 (taps within 21.4 ps at SS and 19.5 ps at FF, whole chip
-       111.1 ps at SS and 98.4 ps at FF).
+       111.1 ps at SS and 98.4 ps at FF). R27, merged, brings the whole
+       chip within the budget (95.6 ps at SS, 75.9 ps at FF), but its slice
+       clock pins spread 20.9 ps at SS (19.1 ps at FF), so the finding
+       stays open.
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -235,10 +238,12 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
 checks come from the flow's runs. Both levels now have a final netlist and
-GDS, built by ``make signoff`` (R19 to R22). On the final netlists the
-scan shift, reset and BIST simulations pass and the chains trace as
-reported (R21, R22), and hold buffers take 3.28% of the slice's cell area
-and 6.30% of the top's (R22, under the 8% budget; R20: 8.31%). The top's
-timing (setup -6.7 ps on one endpoint at SS, hold met), whole-chip skew and
-the slice's IR drop are open (R19, R22), so DR-14 and DR-15 stay open;
-DR-10 is closed by R22's timing of ``tdo``.
+GDS, built by ``make signoff`` (R19 to R22) and, for the top, by the same
+recipes run by hand (R27). On the final netlists the scan shift and reset
+simulations pass and the chains trace as reported (R21, R22, R27), the BIST
+simulation passes (R22), and hold buffers take 3.28% of the slice's cell
+area and 4.72% of the top's (R27, under the 8% budget; R22: 6.30%). The
+top's timing (setup -18.3 ps on four endpoints at SS, hold met), the slice
+clock pins' spread (20.9 ps at SS) and the slice's IR drop are open (R19,
+R27), so DR-14 and DR-15 stay open; DR-10 is closed by R22's timing of
+``tdo``.

@@ -990,6 +990,19 @@ stood in the spine, and their routed wires gave clock-pin slews up to 224 ps.
 Each of the builder's buffers is therefore moved to the centroid of its
 loads, leaves first, and off any slice into the nearest channel before the
 gated branches are balanced (R20).
+The placement's estimate misses a late tail of the register tree that the
+global route shows: leaves hung 70 to 110 um from their parent and the
+builder's delay chains stood in front of some clock gates (R25). The route
+stage therefore reshapes the tree on the global route, before the slices
+are balanced against the top. A late leaf is split onto a buffer of its
+own and a late gate is moved to an earlier tree net within 20 um (R25). A
+gate or leaf whose registers are more than 15 ps ahead of the ungated
+registers' median gets a BUFx2 in front, and one more than 20 ps behind it
+takes its clock one stage up (R27). In R27 the whole chip's registers span
+95.6 ps at SS and 75.9 ps at FF. The routed wires add 8 to 10 ps to the FX
+gates' registers and 44 to 53 ps to the flag merge's gated registers over
+the global route's figures. The slice clock pins spread 20.9 ps at SS,
+with rows 2 and 3 the latest (R27).
 ``pclk`` and ``tck`` have small trees of their own at the top edge.
 
 Inside the slice, the tree builder's tree is changed in two ways. Each macro
@@ -1034,6 +1047,12 @@ the grid generator puts a via on the short overlap whose M6 enclosure stands
 out of the strap, which the deck flags as a bent M6 shape and which touched
 signal wires in R20. Those vias are removed, and the M5 strap meets the next
 M6 strap of its net 2.7 um further on (R21).
+
+Every M5 strap is centred on an M3 track, so that the M3 patches of its via
+stacks cover whole tracks. Patches 12 nm off the grid gave three M3 shorts
+in the spine in R22. The two straps of a pair stand 96 nm apart, a gap that
+the router takes as room for one wire but the deck's spacing to a wide
+strap does not (R26), so the ECO closes every such gap while it routes.
 
 12 Budgets
 ==========
@@ -1175,6 +1194,14 @@ Top spine                             9.774 um
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The remaining setup misses of the routed slice (R13) are left
 to the ECO stage.
+
+One change has been made to the top's RTL since the freeze, none to the
+slice's. Sign-off's ``equiv`` and ``rtl`` checks of R17 to R22 found the
+slices' 128 scan inputs tied to 0 in the RTL and wired into the channels by
+the stitching, so the RTL now wires scan channels 0 to 15 through the slices
+in spine order (``scan_in[k]`` to chain k of slices 0 to 7 and on to
+``scan_out[k]``), and the stitching only traces them. The top's own chains
+(scan ports 16 to 23) are still stitched after placement.
 
 13 Verification
 ===============

@@ -9,46 +9,35 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed top, run R22](runs/img/milvus_nav_final_r22.png)
+![Routed top, run R27](runs/img/milvus_nav_final_r27.png)
 
 The design is in its second milestone and is not signed off. The RTL is
-frozen at commit `13023f1` (specification, section 12.6). `make signoff` has
-run on the checkout four times (R19 to R22). The slice's timing is met at
-sign-off (R19: setup +9.3 ps, hold +5.6 ps); its clock-pin slew on two pins,
-one slew miss at a scan port and IR drop (0.72% against 0.5%) stay open. The
-top is repaired on its global route before the detailed route and by an ECO
-on the extracted route that mends slews with stronger drivers instead of new
-buffers (R22): hold is met in every mode and corner, setup misses by 6.7 ps
-on one endpoint at SS, and its IR drop, the DRC deck in its sampled windows
-and the RTL comparison of every register pass. Six slew pins on three long
-reset and enable nets, clock-pin slew on 11 pins, 16 router violations (two
-LVS shorts among them) and whole-chip skew (218.0 ps against 100 ps) stay
-open (R22). Two trials on branches point at the next build: R25 (branch
-`r23`) cut the top register tree's late tail on the global route and
-brought the whole-chip skew to 119.8 ps at SS and 82.7 ps at FF and the
-router's violations to five, but its ECO routed one reset net far round and
-missed setup by 474.7 ps, so it is not merged; branch `rtl-scan` wires the
-scan channels through the slices in the RTL, which clears `equiv` and `rtl`
-on its stitched placement, and centres the spine's M5 straps on the M3
-track grid, the cause of R22's M3 shorts. Branch `r26` joins the two,
-without the early-gate step of R25's ECO. Rebuilt from synthesis and
-signed off by hand (R26), it passes `equiv` and `rtl`, brings the whole-chip skew to 111.1 ps
-at SS and 98.4 ps at FF and the top's hold buffers to 4.65%, but misses
-setup by 38.3 ps on five endpoints, fails the DRC deck on four markers
-where the spine crosses the lower row channel, has 50 clock pins over
-60 ps and seven LVS shorts, and its slice clock pins spread 21.4 ps, so it
-is not merged.
-Its setup misses come from the spread of the top's register tree (484.0 to
-595.1 ps). Branch `r27` narrows that spread on the global route: the routed
-top of R27 spreads its registers from 499.0 to 580.7 ps and misses setup by
-27.1 ps before its ECO. Its ECO and sign-off are still to run.
+frozen at commit `13023f1` (specification, section 12.6), with one later
+change to the top: the scan channels are wired through the slices in the
+RTL, since sign-off's `equiv` and `rtl` found them tied there. `make
+signoff` has run on the checkout four times (R19 to R22), and the top's
+latest build (R27) ran its recipes by hand in a checkout of its own. The
+slice's timing is met at sign-off (R19: setup +9.3 ps, hold +5.6 ps); its
+clock-pin slew on two pins, one slew miss at a scan port and IR drop
+(0.72% against 0.5%) stay open. The top is repaired on its global route,
+where its register tree is also reshaped and trimmed group by group, and by
+an ECO on the extracted route that mends slews with stronger drivers
+instead of new buffers. In R27 the registers of the whole chip span 95.6 ps
+at SS and 75.9 ps at FF, within the 100 ps budget (R22: 218.0 ps), hold is
+met in every mode and corner, `equiv`, `rtl`, IR drop and the top's hold
+buffers (4.72%) pass, and setup misses by 18.3 ps on four endpoints of the
+flag merge at SS. The spine just below the middle row channel is too
+crowded: 25 of the 29 router violations, the seven LVS shorts and the four
+DRC markers lie there. Clock-pin slew on 49 pins, slew on one net, ten
+ports without a port buffer and the slice clock pins' spread (20.9 ps at SS
+against 20 ps) stay open too.
 
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`
 (`runs/runs.rst` is the table). The bench, coverage and mutant figures are
-from the sign-off runs of R21 at both levels (the slice's bench tests each
-slice where it stands in the top). Macro timing and power rest on the kit's
+from the sign-off runs of R21 at both levels and from R28 (the slice's bench
+tests each slice where it stands in the top). Macro timing and power rest on the kit's
 typical-only SRAM views, so every such figure is an estimate.
 
 | Target | Requirement | Measured | Run |
@@ -58,66 +47,55 @@ typical-only SRAM views, so every such figure is an estimate.
 | Latency, quote change to first flag | at most 24 cycles | 18 | R21, bench `latency` |
 | Setup at SS, slice | 0 ps in every mode | +9.3 ps in every mode after the ECO stage (R16 without it: -10.5 ps) | R19 |
 | Hold, slice | 0 ps in every mode | +5.6 ps (worst corner FF) | R19 |
-| Setup and hold, top | 0 ps in every mode | setup -6.7 ps at SS on one endpoint (the flag merge's reset into a clock-gate enable), met at TT and FF; hold +4.1 ps, met in every mode and corner (R21: setup -437.3 ps, hold -8.7 ps) | R22 |
-| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R22 |
-| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 13.5 ps at SS and 12.5 ps at FF (flat, extracted; R21: 12.7 and 12.0 ps) | R22, `make check-skew` |
-| Skew through the hierarchy | at most 100 ps | 218.0 ps at SS, 141.7 ps at FF over all 55,441 registers, over budget: the slices' registers arrive from 481.3 to 535.2 ps at SS and the top's later, up to 699.3 ps (R21: 225.4 and 148.2 ps) | R22, `make check-skew` |
-| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 6.30% (2,680 buffers; R20: 8.31%) | R19, R22, `make check-physical` |
-| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R22 |
+| Setup and hold, top | 0 ps in every mode | setup -18.3 ps at SS on four endpoints of the flag merge's read path (TNS -36.9 ps), met at TT and FF; hold +4.0 ps at SS and +3.2 ps at FF, met in every mode and corner (R22: setup -6.7 ps on one endpoint) | R27 |
+| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R27 |
+| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 20.9 ps at SS, over the limit, and 19.1 ps at FF (flat, extracted; R22: 13.5 and 12.5 ps) | R27, `make check-skew` |
+| Skew through the hierarchy | at most 100 ps | 95.6 ps at SS (485.2 to 580.8 ps) and 75.9 ps at FF over all 55,441 registers (R22: 218.0 and 141.7 ps) | R27, `make check-skew` |
+| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 4.72% (2,062 buffers; R22: 6.30%) | R19, R27, `make check-physical` |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R27 |
 | Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,346 routed after the ECO | R19 |
-| Top's own cells | 14,000 (estimate) | 15,384 synthesized, 19,908 placed after the ECO | R21, R22 |
+| Top's own cells | 14,000 (estimate) | 15,368 synthesized, 19,307 placed after the ECO | R27 |
 | Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R19 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16, R19 |
-| Top routing | no overflow, no DRC marker | 1,412 cells of global-route overflow; 16 router violations after the route stage and 16 after the ECO (11 M2 spacing against the slices' inner edges, 2 M3 spacing and 3 M3 shorts against the supply in the spine), 2 LVS shorts; no DRC marker judged in the deck's 422 sampled windows | R21, R22 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R22, `make check-chains scan-sim-final` |
+| Top routing | no overflow, no DRC marker | 1,522 cells of global-route overflow; 113 router violations after the route stage and 29 after the ECO, 25 of them in the spine just below the middle row channel; 7 LVS shorts; 4 DRC markers judged in the deck's 422 sampled windows, at those violations (R22: 16 violations, 2 shorts, no marker) | R27 |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R27, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R22, `make bist-sim-final` |
-| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R22, `make reset-sim-final` |
+| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R27, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 100% of 30 and 100% of 20, top 96.7% of 30 and 100% of 20 | R28, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%; sign-off `ir` passes again in R22) | R19, R21, R22 |
-| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.4 mW for the top with its eight slices | R19, R22 |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% from the bumps (R17: 15.9%; sign-off `ir` passes) | R19, R27 |
+| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.4 mW for the top with its eight slices | R19, R27 |
 
 ## Open items
 
 Each is a row of `signoff/pending` with its figure.
 
-- Top setup -6.7 ps at SS on one endpoint and six slew pins (337 to 390
-  ps) on three reset and enable nets of 100 to 190 um whose slew the wire
-  sets, two of them behind the strongest buffer (R22). Twice the minimum
-  width is illegal in the kit's width tables, so the double-width rule
-  tried for them was withdrawn (R24).
-- Top routing: 16 router violations after the ECO (R22). The 11 M2
-  spacing markers at the slices' inner edges come from V2s on the first
-  M3 track outside the slice, whose M2 enclosure comes within 13 nm of the
-  slice's obstruction; closing that track while the ECO routes cleared all
-  of them in R25. The 3 M3 shorts and 2 M3 spacing markers in the spine,
-  which make the 2 LVS shorts, come from the spine's via stacks, whose M3
-  patches lie 12 nm off the track grid; branch `rtl-scan` moves the straps
-  onto the grid (not yet routed).
-- Top clocks: 11 clock pins over 60 ps (worst 85.8 ps); whole-chip skew
-  218.0 ps at SS, the top's registers arriving later than the slices' (R22).
-  Balancing both trees as the skew check counts them (R23) and cutting the
-  register tree's late tail on the global route (R25: leaves hung far from
-  their parent split onto a buffer of their own, clock gates behind the
-  builder's delay chains moved to an earlier net) gave 119.8 ps at SS and
-  82.7 ps at FF on branch `r23`, where the ECO's reroute of a reset net
-  broke setup (-474.7 ps), so the branch is not merged. On branch `r26`
-  (R26) the whole chip spans 111.1 ps at SS and 98.4 ps at FF. The top's
-  own registers set both ends of that range, and their spread costs setup
-  on the flag merge's read path (-38.3 ps). Delaying the early clock groups and lifting the
-  late ones on the global route (branch `r27`, R27) narrowed the routed
-  spread to 81.7 ps. The router adds 8 to 10 ps to the FX gates' registers
-  and 44 to 53 ps to the flag merge's, so trims judged on the global route
-  fall short; a correction for that is next.
-- Flat timing: input-port hold at -59.1 ps at SS, since in the flat top the
-  input budget counts from the mean arrival over all registers, which the
-  slices' early registers set; the same skew as above (R22).
-- Top `equiv` and `rtl`: the slices' 128 scan inputs, which the RTL ties to
-  0 and the stitching wires into the channels. Branch `rtl-scan` wires the
-  channels in the RTL (a change after the freeze, with this reason). Both
-  checks pass on branch `r26`'s routed top (R26), which is not merged for
-  the reasons above.
+- Top setup -18.3 ps at SS on four endpoints of the flag merge's read
+  path: `read_ptr` is clocked at the late end of the register tree and the
+  captured `flag_data` in the gated branches of flag merge slice 6 (R27).
+- Top routing, LVS and DRC: 29 router violations after the ECO, 25 of them
+  in the spine just below the middle row channel, where the global route's
+  overflow is highest; the seven LVS shorts and the four DRC markers are
+  among them (R27). The ECO's closing of the first M3 track beside each
+  slice (R25) and of the gaps between paired M5 straps (R27), and the
+  straps centred on the M3 tracks, removed the earlier causes. The
+  crossing's demand must come down at the route stage.
+- Top electrical: one net (`net8757`, about 125 um, 656.8 ps) whose driver
+  stands beside its own driver in the spine, and ten input ports without a
+  port buffer, `scan_in[16]` to `scan_in[23]` (wired by the stitch after
+  placement), `scan_en` and `test_mode` (R27).
+- Top clocks: 49 clock pins over 60 ps, worst 92.2 ps, on leaf nets whose
+  slew the routed wire sets (R27; R22: 11 pins).
+- Skew: the whole chip is within budget since the register tree is
+  reshaped and trimmed on the global route (R25, R27), but the slice clock
+  pins spread 20.9 ps at SS against 20 ps, rows 2 and 3 the latest (R27).
+  The router adds 8 to 10 ps to the FX gates' registers and 44 to 53 ps to
+  the flag merge's over the global route's figures, so trims judged there
+  fall short.
+- Flat timing: hold -19.9 ps at SS and -10.7 ps at FF on slice-to-flag-merge
+  paths, which the top's sign-off with the slice's timing views meets
+  (+4.0 ps); the cause of the difference is not traced (R27).
 - Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
   driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
   without a buffer, and IR drop 0.72% against 0.5% at the macro clock
@@ -142,9 +120,8 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 18 min 58 s on a
-clean clone of commit `8b4a828`, beside a top ECO and the own checks of a
-top build.
+levels, and the floorplan checks of both levels. It took 17 min 3 s on a
+clean clone of commit `339dfaf`, beside the own checks of a top build.
 
 ## Sign-off
 
@@ -171,8 +148,10 @@ slice's stages before its ECO were unchanged and not rerun; in R21 the own
 checks ran beside the top's sign-off by hand, as the target now does). In
 R22 it restarted from the top's ECO stage; that stage wrote its database and
 then stopped on a script edited while it ran, so the own checks were run
-again by hand on R22's views (record R22, section 1). The own checks cover
-what `signoff` does not:
+again by hand on R22's views (record R22, section 1). R27's top ran the
+recipes' commands by hand from its route stage, on R26's clock tree, in a checkout of its own,
+with the slice's R19 layout, and its sign-off and own checks followed there
+(record R27, section 1). The own checks cover what `signoff` does not:
 
 | Target | What it checks |
 |---|---|
