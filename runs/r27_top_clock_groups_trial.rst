@@ -213,8 +213,14 @@ The slices' first registers are clocked at 485.2 to 493.6 ps in rows 0 and
 slice-to-flag-merge paths such as ``u_slice5/u_egress.fl_data[82]_reg`` to
 ``u_flag_merge.entry[1618]_reg`` (clock 473.8 ps at launch, 614.1 ps at
 capture, -19.9 ps), which the top's sign-off with the slice's timing views
-meets (+4.0 ps at SS). The cause of the 23.9 ps between the two was not
-traced. check-physical and check-chains pass, and scan-sim-final and
+meets (+4.0 ps at SS). In the top's own timing of that path (the final
+database with the slice's slow view, read afterwards), ``u_slice5/clk`` is
+reached at 220.4 ps and the view's clock-to-output arc to ``fl_data[82]``
+takes 388.1 ps, so the port switches at 608.5 ps. In the flat top the same
+port switches at 581.4 ps, 361.0 ps after the slice's clock pin. The view
+has one arc per corner, indexed by load only, and it is 27.1 ps slower
+than the flat early path, so the top's hold timing on the views is
+optimistic for paths that the slices launch. check-physical and check-chains pass, and scan-sim-final and
 reset-sim-final pass (24 channels in 3,418 cycles; 1,451 ns with no control
 output unknown).
 

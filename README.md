@@ -95,7 +95,9 @@ Each is a row of `signoff/pending` with its figure.
   fall short.
 - Flat timing: hold -19.9 ps at SS and -10.7 ps at FF on slice-to-flag-merge
   paths, which the top's sign-off with the slice's timing views meets
-  (+4.0 ps); the cause of the difference is not traced (R27).
+  (+4.0 ps). The view's one clock-to-output arc a corner is 27.1 ps slower
+  than the flat early path on the worst one, so the top's hold repair must
+  take the flat figures (R27).
 - Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
   driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
   without a buffer, and IR drop 0.72% against 0.5% at the macro clock
