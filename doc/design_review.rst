@@ -241,7 +241,7 @@ checks come from the flow's runs. Both levels now have a final netlist and
 GDS, built by ``make signoff`` (R19 to R22) and, for the top, by the same
 recipes run by hand (R27). On the final netlists the scan shift and reset
 simulations pass and the chains trace as reported (R21, R22, R27), the BIST
-simulation passes (R22), and hold buffers take 3.28% of the slice's cell
+simulation passes (R22, R27), and hold buffers take 3.28% of the slice's cell
 area and 4.72% of the top's (R27, under the 8% budget; R22: 6.30%). The
 top's timing (setup -18.3 ps on four endpoints at SS, hold met), the slice
 clock pins' spread (20.9 ps at SS) and the slice's IR drop are open (R19,

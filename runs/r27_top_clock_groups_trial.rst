@@ -222,7 +222,9 @@ has one arc per corner, indexed by load only, and it is 27.1 ps slower
 than the flat early path, so the top's hold timing on the views is
 optimistic for paths that the slices launch. check-physical and check-chains pass, and scan-sim-final and
 reset-sim-final pass (24 channels in 3,418 cycles; 1,451 ns with no control
-output unknown).
+output unknown), and bist-sim-final passes (March C- on all 72 macros, done
+after 2,773 clk cycles, no macro failing). ``make signoff-own`` therefore
+failed only on check-flat-sta and check-skew.
 
 The routed top is pictured in ``img/milvus_nav_final_r27.png``.
 
