@@ -220,7 +220,9 @@ takes 388.1 ps, so the port switches at 608.5 ps. In the flat top the same
 port switches at 581.4 ps, 361.0 ps after the slice's clock pin. The view
 has one arc per corner, indexed by load only, and it is 27.1 ps slower
 than the flat early path, so the top's hold timing on the views is
-optimistic for paths that the slices launch. check-physical and check-chains pass, and scan-sim-final and
+optimistic for paths that the slices launch.
+
+check-physical and check-chains pass, and scan-sim-final and
 reset-sim-final pass (24 channels in 3,418 cycles; 1,451 ns with no control
 output unknown), and bist-sim-final passes (March C- on all 72 macros, done
 after 2,773 clk cycles, no macro failing). ``make signoff-own`` therefore
