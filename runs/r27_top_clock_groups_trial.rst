@@ -234,7 +234,7 @@ The routed top is pictured in ``img/milvus_nav_final_r27.png``.
 =======
 
 - The spine just below the middle row channel holds 25 of the 29 router
-  violations, the four DRC markers and the LVS shorts. Its demand must come
+  violations, the four DRC markers and six of the seven LVS shorts. Its demand must come
   down at the route stage (not tried).
 - The slice clock pins of rows 2 and 3 end late (20.9 ps at SS). A trim of
   the row taps on the global route, judged against the extracted figures

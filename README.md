@@ -27,7 +27,7 @@ at SS and 75.9 ps at FF, within the 100 ps budget (R22: 218.0 ps), hold is
 met in every mode and corner, `equiv`, `rtl`, IR drop and the top's hold
 buffers (4.72%) pass, and setup misses by 18.3 ps on four endpoints of the
 flag merge at SS. The spine just below the middle row channel is too
-crowded: 25 of the 29 router violations, the seven LVS shorts and the four
+crowded: 25 of the 29 router violations, six of the seven LVS shorts and the four
 DRC markers lie there. Clock-pin slew on 49 pins, slew on one net, ten
 ports without a port buffer and the slice clock pins' spread (20.9 ps at SS
 against 20 ps) stay open too.
@@ -76,7 +76,7 @@ Each is a row of `signoff/pending` with its figure.
   captured `flag_data` in the gated branches of flag merge slice 6 (R27).
 - Top routing, LVS and DRC: 29 router violations after the ECO, 25 of them
   in the spine just below the middle row channel, where the global route's
-  overflow is highest; the seven LVS shorts and the four DRC markers are
+  overflow is highest; six of the seven LVS shorts and the four DRC markers are
   among them (R27). The ECO's closing of the first M3 track beside each
   slice (R25) and of the gaps between paired M5 straps (R27), and the
   straps centred on the M3 tracks, removed the earlier causes. The
