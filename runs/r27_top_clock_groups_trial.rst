@@ -234,8 +234,14 @@ The routed top is pictured in ``img/milvus_nav_final_r27.png``.
 =======
 
 - The spine just below the middle row channel holds 25 of the 29 router
-  violations, the four DRC markers and six of the seven LVS shorts. Its demand must come
-  down at the route stage (not tried).
+  violations, the four DRC markers and six of the seven LVS shorts. Its
+  cells fill only 30 to 48% of the spine in any 20 um band, but in an
+  11 um window there (y 155 to 166 um) the routed wires take about 229 of
+  the 271 vertical M3 tracks, 168 of about 200 on M5 and every M7 track,
+  while M7 over the slices 20 to 40 um from the spine carries only 25
+  nets. Its vertical demand must move to M7 over the slices at the route
+  stage, for example by lowering the global route's M3 and M5 capacity in
+  that part of the spine (not tried).
 - The slice clock pins of rows 2 and 3 end late (20.9 ps at SS). A trim of
   the row taps on the global route, judged against the extracted figures
   of this run, is next.
