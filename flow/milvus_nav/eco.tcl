@@ -78,6 +78,107 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# ----------------------------------------------------------------------------
+# Slice clock taps
+# ----------------------------------------------------------------------------
+
+# The slice tree's two branches are not routed alike: in R27 the branch of
+# rows 2 and 3 came out 10.9 ps after the other, and the eight slice clock
+# pins spread 20.9 ps at SS against the 20 ps between row taps. Each branch
+# buffer in turn takes a weaker cell of its family: the strongest one that
+# comes within 1 ps of the nearest spread at both corners on the extracted
+# route, if that gains at least 2 ps and keeps the branch net's slew within
+# the clock-pin limit, since a weak cell on the long branch nets would move
+# most with the reroute. The tree's cells are fixed and are freed only for
+# the trial. The buffer's nets
+# are routed again with the ECO's other changes.
+set eco_tap_gain_ps   2.0
+set eco_tap_near_ps   1.0
+set eco_tap_slew_ps  60.0
+
+proc eco_tap_spread {slices} {
+    sta::worst_slack_cmd max
+    set worst 0.0
+    foreach corner {slow fast} {
+        set arrivals {}
+        foreach name $slices {
+            set vertex [lindex [[get_pins $name/clk] vertices] 0]
+            set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
+            lappend arrivals [sta::time_sta_ui $arrival]
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        set worst [expr {max($worst, $spread)}]
+    }
+    return $worst
+}
+
+proc eco_weaker_cells {master} {
+    if {![regexp {^(.*?)x([0-9]+)(f?)_(ASAP7_75t_[LRS])$} $master -> base drive f suffix]} {
+        return {}
+    }
+    set area [get_property [lindex [get_lib_cells $master] 0] area]
+    set found {}
+    foreach cell [get_lib_cells ${base}x*_$suffix] {
+        set name [get_name $cell]
+        if {[regexp "^${base}x\[0-9\]+f?_$suffix\$" $name] && [get_property $cell area] < $area} {
+            lappend found $name
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set tap_slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        lappend tap_slices [$inst getName]
+    }
+}
+set tap_start [eco_tap_spread $tap_slices]
+set tap_best $tap_start
+foreach branch {slice_clk_branch0 slice_clk_branch1} {
+    set inst [get_cells $branch]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set kept [[$db_inst getMaster] getName]
+    set chosen $kept
+    set fixed [$db_inst isDoNotTouch]
+    $db_inst setDoNotTouch 0
+    set trials {}
+    foreach cell [eco_weaker_cells $kept] {
+        replace_cell $inst $cell
+        set slew 0.0
+        foreach iterm [[[$db_inst findITerm Y] getNet] getITerms] {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        if {$slew <= $eco_tap_slew_ps} {
+            set spread [eco_tap_spread $tap_slices]
+            lappend trials $cell $spread [get_property [lindex [get_lib_cells $cell] 0] area]
+            puts [format "ECO: %-20s %-22s spread %.1f ps, slew %.1f ps" $branch $cell $spread $slew]
+        }
+    }
+    set reach $tap_best
+    foreach {cell spread area} $trials {
+        set reach [expr {min($reach, $spread)}]
+    }
+    set chosen_area 0.0
+    foreach {cell spread area} $trials {
+        if {$spread <= $reach + $eco_tap_near_ps && $spread < $tap_best - $eco_tap_gain_ps &&
+            $area > $chosen_area} {
+            set chosen $cell
+            set chosen_area $area
+            set chosen_spread $spread
+        }
+    }
+    if {$chosen ne $kept} {
+        set tap_best $chosen_spread
+    }
+    replace_cell $inst $chosen
+    $db_inst setDoNotTouch $fixed
+    puts [format "ECO: %-20s %-22s -> %-22s" $branch $kept $chosen]
+}
+puts [format "ECO: slice clock pins spread %.1f ps before, %.1f ps after (worse corner)" \
+          $tap_start [eco_tap_spread $tap_slices]]
+
 # The global route's grid is set up as in the route stage, up to M8 with M8
 # closed.
 set_routing_layers -signal $route_estimate_layers -clock $route_clock_layers
