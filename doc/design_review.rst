@@ -160,10 +160,12 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        11.4 ps, whole chip 119.8 ps at SS and 82.7 ps at FF) is on a branch
        whose setup is broken and has not been merged, and so is the trial
        R26 (taps within 21.4 ps at SS and 19.5 ps at FF, whole chip
-       111.1 ps at SS and 98.4 ps at FF). R27, merged, brings the whole
-       chip within the budget (95.6 ps at SS, 75.9 ps at FF), but its slice
-       clock pins spread 20.9 ps at SS (19.1 ps at FF), so the finding
-       stays open.
+       111.1 ps at SS and 98.4 ps at FF). R27 brings the whole chip
+       within the budget (95.6 ps at SS, 75.9 ps at FF), but its slice
+       clock pins spread 20.9 ps at SS. R29, whose ECO trims the slice
+       tree's branches, meets both: the slice clock pins within 11.9 ps at
+       SS and 15.0 ps at FF, the whole chip 86.3 ps and 75.7 ps. The
+       finding is closed by R29.
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -243,7 +245,7 @@ recipes run by hand (R27). On the final netlists the scan shift and reset
 simulations pass and the chains trace as reported (R21, R22, R27), the BIST
 simulation passes (R22, R27), and hold buffers take 3.28% of the slice's cell
 area and 4.72% of the top's (R27, under the 8% budget; R22: 6.30%). The
-top's timing (setup -18.3 ps on four endpoints at SS, hold met), the slice
-clock pins' spread (20.9 ps at SS) and the slice's IR drop are open (R19,
-R27), so DR-14 and DR-15 stay open; DR-10 is closed by R22's timing of
-``tdo``.
+top's timing (setup -17.1 ps on four endpoints at SS, hold met) and the
+slice's IR drop are open (R19, R29), so DR-15 stays open. DR-14 is closed
+by R29's skew (whole chip 86.3 ps at SS, slice clock pins within 11.9 ps),
+and DR-10 by R22's timing of ``tdo``.

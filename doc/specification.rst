@@ -1002,7 +1002,13 @@ takes its clock one stage up (R27). In R27 the whole chip's registers span
 95.6 ps at SS and 75.9 ps at FF. The routed wires add 8 to 10 ps to the FX
 gates' registers and 44 to 53 ps to the flag merge's gated registers over
 the global route's figures. The slice clock pins spread 20.9 ps at SS,
-with rows 2 and 3 the latest (R27).
+with rows 2 and 3 the latest (R27), because the slice tree's upper branch
+was routed 10.9 ps later than the lower one. The ECO therefore gives each
+branch buffer the strongest weaker cell of its family that brings the
+slice clock pins within 1 ps of their nearest spread on the extracted
+route, with its net's slew within 60 ps. In R29 the lower branch took a
+BUFx12, and the pins lie within 11.9 ps at SS and 15.0 ps at FF, the whole
+chip's registers within 86.3 and 75.7 ps.
 ``pclk`` and ``tck`` have small trees of their own at the top edge.
 
 Inside the slice, the tree builder's tree is changed in two ways. Each macro

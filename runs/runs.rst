@@ -41,6 +41,7 @@ R25   top tree's late tail cut on GR (trial)  sign-off    -474.7    -66,140.6   
 R26   top from synthesis, branch r26          sign-off    -38.3     -140.8      +1.2        1,522   15     3,383          r26_top_rtl_scan_trial
 R27   top clock groups trimmed on GR          sign-off    -18.3     -36.9       +3.2        1,522   29     3,387          r27_top_clock_groups_trial
 R28   bench: steal phase after reset         RTL         --        --          --          --      --     --             r28_bench_steal_phase
+R29   top ECO, slice tree branches trimmed   sign-off    -17.1     -35.6       +2.9        1,522   10     3,384          r29_top_tap_trim
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -63,4 +64,5 @@ at SS.
 R27 was built on branch ``r27`` and signed off by hand in its own checkout,
 and the branch is merged with its record. Its timing is sign-off's (TNS at
 SS, hold at FF), and its DRC count is the router's after the ECO. R28
-changed the bench only.
+changed the bench only. R29 is R27's route with the ECO run again on
+branch ``r29``, merged with its record, and its figures are read as R27's.

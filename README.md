@@ -9,28 +9,30 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed top, run R27](runs/img/milvus_nav_final_r27.png)
+![Routed top, run R29](runs/img/milvus_nav_final_r29.png)
 
 The design is in its second milestone and is not signed off. The RTL is
 frozen at commit `13023f1` (specification, section 12.6), with one later
 change to the top: the scan channels are wired through the slices in the
 RTL, since sign-off's `equiv` and `rtl` found them tied there. `make
 signoff` has run on the checkout four times (R19 to R22), and the top's
-latest build (R27) ran its recipes by hand in a checkout of its own. The
-slice's timing is met at sign-off (R19: setup +9.3 ps, hold +5.6 ps); its
-clock-pin slew on two pins, one slew miss at a scan port and IR drop
+latest builds (R27, R29) ran its recipes by hand in checkouts of their own
+and were signed off there with `signoff run --record`.
+The slice's timing is met at sign-off (R19: setup +9.3 ps, hold +5.6 ps);
+its clock-pin slew on two pins, one slew miss at a scan port and IR drop
 (0.72% against 0.5%) stay open. The top is repaired on its global route,
 where its register tree is also reshaped and trimmed group by group, and by
 an ECO on the extracted route that mends slews with stronger drivers
-instead of new buffers. In R27 the registers of the whole chip span 95.6 ps
-at SS and 75.9 ps at FF, within the 100 ps budget (R22: 218.0 ps), hold is
-met in every mode and corner, `equiv`, `rtl`, IR drop and the top's hold
-buffers (4.72%) pass, and setup misses by 18.3 ps on four endpoints of the
-flag merge at SS. The spine just below the middle row channel is too
-crowded: 25 of the 29 router violations, six of the seven LVS shorts and the four
-DRC markers lie there. Clock-pin slew on 49 pins, slew on one net, ten
-ports without a port buffer and the slice clock pins' spread (20.9 ps at SS
-against 20 ps) stay open too.
+instead of new buffers and trims the slice tree's branches. In R29 every
+skew budget is met: the whole chip's registers span 86.3 ps at SS and
+75.7 ps at FF against 100 ps (R22: 218.0 ps), and the slice clock pins lie
+within 11.9 and 15.0 ps against 20 ps. Hold is met in every mode and corner,
+`equiv`, `rtl`, IR drop and the top's hold buffers pass, and setup misses by
+17.1 ps on four endpoints of the flag merge at SS. Ten router violations and
+three LVS shorts remain, six of the violations in the spine just below the
+middle row channel, whose vertical tracks are nearly all taken. The DRC
+deck judges no marker. Clock-pin slew on 49 pins, slew on one net and ten
+ports without a port buffer stay open too.
 
 ## Targets and measured results
 
@@ -47,18 +49,18 @@ typical-only SRAM views, so every such figure is an estimate.
 | Latency, quote change to first flag | at most 24 cycles | 18 | R21, bench `latency` |
 | Setup at SS, slice | 0 ps in every mode | +9.3 ps in every mode after the ECO stage (R16 without it: -10.5 ps) | R19 |
 | Hold, slice | 0 ps in every mode | +5.6 ps (worst corner FF) | R19 |
-| Setup and hold, top | 0 ps in every mode | setup -18.3 ps at SS on four endpoints of the flag merge's read path (TNS -36.9 ps), met at TT and FF; hold +4.0 ps at SS and +3.2 ps at FF, met in every mode and corner (R22: setup -6.7 ps on one endpoint) | R27 |
-| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R27 |
-| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 20.9 ps at SS, over the limit, and 19.1 ps at FF (flat, extracted; R22: 13.5 and 12.5 ps) | R27, `make check-skew` |
-| Skew through the hierarchy | at most 100 ps | 95.6 ps at SS (485.2 to 580.8 ps) and 75.9 ps at FF over all 55,441 registers (R22: 218.0 and 141.7 ps) | R27, `make check-skew` |
-| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 4.72% (2,062 buffers; R22: 6.30%) | R19, R27, `make check-physical` |
-| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R27 |
+| Setup and hold, top | 0 ps in every mode | setup -17.1 ps at SS on four endpoints of the flag merge's read path (TNS -35.6 ps), met at TT and FF; hold +4.0 ps at SS and +2.9 ps at FF, met in every mode and corner (R22: setup -6.7 ps on one endpoint) | R29 |
+| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R29 |
+| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 11.9 ps at SS and 15.0 ps at FF (flat, extracted; R27: 20.9 and 19.1 ps; R22: 13.5 and 12.5 ps) | R29, `make check-skew` |
+| Skew through the hierarchy | at most 100 ps | 86.3 ps at SS (493.8 to 580.1 ps) and 75.7 ps at FF over all 55,441 registers (R22: 218.0 and 141.7 ps) | R29, `make check-skew` |
+| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 4.66% (2,033 buffers; R22: 6.30%) | R19, R29, `make check-physical` |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R29 |
 | Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,346 routed after the ECO | R19 |
-| Top's own cells | 14,000 (estimate) | 15,368 synthesized, 19,307 placed after the ECO | R27 |
+| Top's own cells | 14,000 (estimate) | 15,368 synthesized, 19,278 placed after the ECO | R27, R29 |
 | Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R19 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16, R19 |
-| Top routing | no overflow, no DRC marker | 1,522 cells of global-route overflow; 113 router violations after the route stage and 29 after the ECO, 25 of them in the spine just below the middle row channel; 7 LVS shorts; 4 DRC markers judged in the deck's 422 sampled windows, at those violations (R22: 16 violations, 2 shorts, no marker) | R27 |
+| Top routing | no overflow, no DRC marker | 1,522 cells of global-route overflow; 113 router violations after the route stage and 10 after the ECO, 6 of them in the spine just below the middle row channel; 3 LVS shorts; no DRC marker judged in the deck's 422 sampled windows (R27: 29 violations, 7 shorts, 4 markers) | R29 |
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R27, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R27, `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R27, `make reset-sim-final` |
@@ -71,33 +73,29 @@ typical-only SRAM views, so every such figure is an estimate.
 
 Each is a row of `signoff/pending` with its figure.
 
-- Top setup -18.3 ps at SS on four endpoints of the flag merge's read
+- Top setup -17.1 ps at SS on four endpoints of the flag merge's read
   path: `read_ptr` is clocked at the late end of the register tree and the
-  captured `flag_data` in the gated branches of flag merge slice 6 (R27).
-- Top routing, LVS and DRC: 29 router violations after the ECO, 25 of them
-  in the spine just below the middle row channel, where the global route's
-  overflow is highest; six of the seven LVS shorts and the four DRC markers are
-  among them (R27). The ECO's closing of the first M3 track beside each
-  slice (R25) and of the gaps between paired M5 straps (R27), and the
-  straps centred on the M3 tracks, removed the earlier causes. The
-  crossing's demand must come down at the route stage.
-- Top electrical: one net (`net8757`, about 125 um, 656.8 ps) whose driver
+  captured `flag_data` in the gated branches of flag merge slice 6 (R29).
+- Top routing and LVS: 10 router violations after the ECO and 3 LVS shorts
+  (R29). Six violations lie in the spine just below the middle row channel,
+  where the routed wires take nearly every vertical M3, M5 and M7 track
+  while M7 over the slices a little further out stays mostly free; the
+  global route must move vertical traffic there. Three are a gated clock
+  net of the flag merge against `u_slice6`'s edge, as in R26 and R27. The
+  ECO's closing of the first M3 track beside each slice (R25) and of the
+  gaps between paired M5 straps (R27), and the straps centred on the M3
+  tracks, removed the earlier causes.
+- Top electrical: one net (`net8757`, about 125 um, 636.2 ps) whose driver
   stands beside its own driver in the spine, and ten input ports without a
   port buffer, `scan_in[16]` to `scan_in[23]` (wired by the stitch after
-  placement), `scan_en` and `test_mode` (R27).
-- Top clocks: 49 clock pins over 60 ps, worst 92.2 ps, on leaf nets whose
-  slew the routed wire sets (R27; R22: 11 pins).
-- Skew: the whole chip is within budget since the register tree is
-  reshaped and trimmed on the global route (R25, R27), but the slice clock
-  pins spread 20.9 ps at SS against 20 ps, rows 2 and 3 the latest (R27).
-  The router adds 8 to 10 ps to the FX gates' registers and 44 to 53 ps to
-  the flag merge's over the global route's figures, so trims judged there
-  fall short.
-- Flat timing: hold -19.9 ps at SS and -10.7 ps at FF on slice-to-flag-merge
-  paths, which the top's sign-off with the slice's timing views meets
-  (+4.0 ps). The view's one clock-to-output arc a corner is 27.1 ps slower
-  than the flat early path on the worst one, so the top's hold repair must
-  take the flat figures (R27).
+  placement), `scan_en` and `test_mode` (R29).
+- Top clocks: 49 clock pins over 60 ps, worst 90.1 ps, on leaf nets whose
+  slew the routed wire sets (R29; R22: 11 pins).
+- Flat timing: hold -13.6 ps at SS and -9.5 ps at FF on paths that the
+  slices launch into the top, which the top's sign-off with the slice's
+  timing views meets (+4.0 ps). The view's one clock-to-output arc a corner
+  is slower than the flat early path (27.1 ps on R27's worst path), so the
+  top's hold repair must take the flat figures (R27, R29).
 - Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
   driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
   without a buffer, and IR drop 0.72% against 0.5% at the macro clock
@@ -122,10 +120,9 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 24 min 46 s on a
-clean clone of commit `df961ed`, beside a top ECO and the final-netlist
-simulations of a top build (17 min 3 s on `339dfaf` beside simulations
-only).
+levels, and the floorplan checks of both levels. It took 23 min 55 s on a
+clean clone of commit `3924b18`, beside the sign-off and own checks of a
+top build (17 min 3 s on `339dfaf` beside simulations only).
 
 ## Sign-off
 
