@@ -97,8 +97,11 @@ judged no marker in its 422 sampled windows. ``equiv``, ``rtl`` and ``ir``
 pass, power is 265.4 mW, and ``levels`` is open because the slice is not
 signed off.
 
+scan-sim-final and reset-sim-final pass on R29's final netlists (every
+chain of both levels shifts; 1,451 ns with no control output unknown).
+
 4. Not run
 ==========
 
-The final-netlist simulations (scan, reset, BIST) were still running when
-this record was written, so no figure of them is given for R29.
+bist-sim-final was still running when this record was written, so no BIST
+figure is given for R29 (R27's final netlists pass it).
