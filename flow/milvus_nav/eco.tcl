@@ -16,8 +16,9 @@ set eco_hold_margin  5
 # hold buffers, 2,807 nets rerouted) the violations went 5,423, 675, 485,
 # 87, 35, 33, 32 and 32 in the first eight, and each later round took about
 # 2.8 minutes, nearly all on one thread. In R22 rounds 13 to 20 took the
-# count from 28 to 16.
-set eco_route_rounds 20
+# count from 28 to 16. R29's went from 21 to 10 in round 19 and ended at
+# 10, so the rounds stop at 30.
+set eco_route_rounds 30
 
 # As in the slice, the ECO's detailed route can stop with DRT-1231 (a pin
 # without access point) on a net that the repair did not touch. The stage
@@ -314,6 +315,7 @@ proc eco_upsize_drivers {slew_target rounds} {
             # rerouted the driver's input net, a reset net, through the spine.
             if {!$fixed} {
                 replace_cell $inst $old
+                dict set ::eco_wire_bound [get_full_name $inst] [get_full_name $net]
             }
             set new [[$db_inst getMaster] getName]
             puts [format "ECO: %-40s %-22s -> %-22s slew %.1f ps%s" [get_full_name $inst] \
@@ -335,6 +337,7 @@ proc eco_upsize_drivers {slew_target rounds} {
 # scan_en's again for hold, as after the tree.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
+set eco_wire_bound {}
 set eco_upsized [eco_upsize_drivers $eco_slew_target_ps 3]
 puts "ECO: [dict size $eco_upsized] drivers upsized for slew or load"
 read_constraints
@@ -377,18 +380,164 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Placement buffers every input port, but the stitch wires scan_in[16] to
+# scan_in[23] to their chains' first flops afterwards, and it ties the
+# flops near scan_en's port and the test logic near test_mode's to the port
+# nets. Each such port gets a buffer of its own at the port, which takes
+# over every load. The cells are made in the database after the last
+# repair, since the resizer stops with EST-0104 on cells that it did not
+# make, and they are legalized with the other new cells below.
+set port_buffer_cells {
+    scan_en   BUFx12f_ASAP7_75t_L
+    test_mode BUFx12f_ASAP7_75t_L
+}
+for {set chain 16} {$chain < 24} {incr chain} {
+    lappend port_buffer_cells "scan_in\[$chain\]" BUFx4_ASAP7_75t_L
+}
+set core [$block getCoreArea]
+set port_buffers 0
+foreach {port_name master_name} $port_buffer_cells {
+    set bterm [$block findBTerm [string map {\\ {}} $port_name]]
+    if {$bterm eq "NULL"} {
+        error "eco: no port $port_name"
+    }
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 1 &&
+        [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set name port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set name [string trimright $name _]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $buffer_net
+    incr port_buffers
+}
+puts "ECO: $port_buffers port buffers"
+
+# ----------------------------------------------------------------------------
+# Wire-bound drivers
+# ----------------------------------------------------------------------------
+
+# A driver that no cell of its family brings under the slew target drives a
+# net that the wire rules. In R29 place8758 stood in the spine beside its
+# own driver, 125 um of wire from its three loads in the middle channel
+# (636 ps at the loads). Such a driver is moved halfway along an L from its
+# place to its loads' centre, taking the bend that keeps the midpoint off
+# the slices, so that its input and output nets share the wire.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        lappend slice_boxes [$inst getBBox]
+    }
+}
+proc eco_over_slice {x y} {
+    foreach box $::slice_boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+set moved_drivers 0
+dict for {inst_name net_name} $eco_wire_bound {
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        puts "ECO: $inst_name or its net $net_name is not found and stays"
+        continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        continue
+    }
+    lassign [$inst getLocation] from_x from_y
+    set to_x [expr {$sum_x / $count}]
+    set to_y [expr {$sum_y / $count}]
+    set half [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / 2.0}]
+    set dir_x [expr {$to_x >= $from_x ? 1 : -1}]
+    set dir_y [expr {$to_y >= $from_y ? 1 : -1}]
+    set target {}
+    # vertical leg first, then horizontal first
+    foreach first {y x} {
+        if {$first eq "y"} {
+            set leg [expr {abs($to_y - $from_y)}]
+            if {$half <= $leg} {
+                set x $from_x
+                set y [expr {$from_y + $dir_y * $half}]
+            } else {
+                set x [expr {$from_x + $dir_x * ($half - $leg)}]
+                set y $to_y
+            }
+        } else {
+            set leg [expr {abs($to_x - $from_x)}]
+            if {$half <= $leg} {
+                set x [expr {$from_x + $dir_x * $half}]
+                set y $from_y
+            } else {
+                set x $to_x
+                set y [expr {$from_y + $dir_y * ($half - $leg)}]
+            }
+        }
+        if {![eco_over_slice $x $y]} {
+            set target [list [expr {round($x)}] [expr {round($y)}]]
+            break
+        }
+    }
+    if {$target eq ""} {
+        puts "ECO: $inst_name has no midpoint off the slices and stays"
+        continue
+    }
+    $inst setLocation {*}$target
+    incr moved_drivers
+    puts [format "ECO: %-40s moved from (%.1f, %.1f) to (%.1f, %.1f) um" $inst_name \
+              [ord::dbu_to_microns $from_x] [ord::dbu_to_microns $from_y] \
+              [ord::dbu_to_microns [lindex $target 0]] [ord::dbu_to_microns [lindex $target 1]]]
+}
+puts "ECO: $moved_drivers wire-bound drivers moved"
+
 # Unchanged cells are locked while the new and resized ones are legalized,
 # and those keep a site free on either side, as in the slice's ECO.
 set locked {}
 set placed_anew {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    } elseif {![dict exists $before $name] ||
-              [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
         lappend placed_anew [get_cells $name]
     }
 }
@@ -487,6 +636,74 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: [llength $strips] edge strips on M3, $strip_nets nets with wires beside them"
+
+# The slice's abstract leaves M6 open over the 20 um next to its inner edge,
+# where the top reaches M7, and blocks the rest of M6. Against that wide
+# blockage M6 needs 72 nm of spacing, and the router's rounds did not clear
+# wires that end or jog at its edge: R29 kept an M6 spacing marker at
+# u_slice2's edge and a gated clock net whose M6 jog crossed u_slice6's
+# edge onto a supply rail (three markers, one LVS short), both since R26.
+# A 40 nm M6 obstruction lines each edge while the router runs, and nets
+# with M6 wires within 150 nm of it lose them.
+set zone_strip_dbu 40
+set zone_reach_dbu 150
+set zone_layer [[ord::get_db_tech] findLayer M6]
+set zone_depth 0
+foreach box [[[ord::get_db] findMaster $slice_master] getObstructions] {
+    if {[$box getTechLayer] eq $zone_layer} {
+        set zone_depth [expr {max($zone_depth, [$box xMax] - [$box xMin])}]
+    }
+}
+if {$zone_depth == 0} {
+    error "eco: the slice abstract has no M6 obstruction"
+}
+set zone_strips {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 < $die_centre} {
+        set edge [expr {[$box xMin] + $zone_depth}]
+        lappend zone_strips [list $edge [$box yMin] [expr {$edge + $zone_strip_dbu}] [$box yMax]]
+    } else {
+        set edge [expr {[$box xMax] - $zone_depth}]
+        lappend zone_strips [list [expr {$edge - $zone_strip_dbu}] [$box yMin] $edge [$box yMax]]
+    }
+}
+foreach strip $zone_strips {
+    lappend strip_obstructions [odb::dbObstruction_create $block $zone_layer {*}$strip]
+}
+set zone_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+        while {!$hit && [$iterator getNextShape $shape]} {
+            if {[$shape cget -layer] ne $zone_layer} {
+                continue
+            }
+            set rect [$shape cget -shape]
+            foreach strip $zone_strips {
+                lassign $strip x1 y1 x2 y2
+                if {[$rect xMax] > $x1 - $zone_reach_dbu && [$rect xMin] < $x2 + $zone_reach_dbu &&
+                    [$rect yMax] > $y1 && [$rect yMin] < $y2} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+    }
+    if {$hit} {
+        dict set touched [$net getName] $net
+        incr zone_nets
+    }
+}
+puts "ECO: [llength $zone_strips] M6 strips at the slices' open zones, $zone_nets nets with M6 wires beside them"
 
 # ----------------------------------------------------------------------------
 # Strap-pair gaps
