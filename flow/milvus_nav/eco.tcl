@@ -648,15 +648,20 @@ puts "ECO: [llength $strips] edge strips on M3, $strip_nets nets with wires besi
 set zone_strip_dbu 40
 set zone_reach_dbu 150
 set zone_layer [[ord::get_db_tech] findLayer M6]
+# The open zone's edge is the end of the abstract's largest M6 obstruction.
 set zone_depth 0
+set zone_area 0
 foreach box [[[ord::get_db] findMaster $slice_master] getObstructions] {
-    if {[$box getTechLayer] eq $zone_layer} {
-        set zone_depth [expr {max($zone_depth, [$box xMax] - [$box xMin])}]
+    set area [expr {wide([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    if {[$box getTechLayer] eq $zone_layer && $area > $zone_area} {
+        set zone_area $area
+        set zone_depth [expr {[$box xMax] - [$box xMin]}]
     }
 }
 if {$zone_depth == 0} {
     error "eco: the slice abstract has no M6 obstruction"
 }
+puts "ECO: the slices' M6 obstruction reaches [ord::dbu_to_microns $zone_depth] um from the outer edge"
 set zone_strips {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $slice_master} {
