@@ -387,32 +387,39 @@ foreach net $held_nets {
 # Placement buffers every input port, but the stitch wires scan_in[16] to
 # scan_in[23] to their chains' first flops afterwards, and it ties the
 # flops near scan_en's port and the test logic near test_mode's to the port
-# nets. Each such port gets a buffer of its own at the port, which takes
-# over every load. The cells are made in the database after the last
-# repair, since the resizer stops with EST-0104 on cells that it did not
-# make, and they are legalized with the other new cells below.
-set port_buffer_cells {
-    scan_en   BUFx12f_ASAP7_75t_L
-    test_mode BUFx12f_ASAP7_75t_L
-}
-for {set chain 16} {$chain < 24} {incr chain} {
-    lappend port_buffer_cells "scan_in\[$chain\]" BUFx4_ASAP7_75t_L
+# nets (R29). It also ends two of the top's chains on flops that drive other
+# logic as well (scan_out[21] and scan_out[23], R30). Each signal port that
+# meets anything but a single buffer gets a buffer of its own at the port:
+# an input's buffer takes over every load, an output's buffer drives the
+# port alone. The cells are made in the database after the last repair,
+# since the resizer stops with EST-0104 on cells that it did not make, and
+# they are legalized with the other new cells below.
+proc eco_is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match {BUF*} $master] || [string match {HB*} $master]}]
 }
 set core [$block getCoreArea]
 set port_buffers 0
-foreach {port_name master_name} $port_buffer_cells {
-    set bterm [$block findBTerm [string map {\\ {}} $port_name]]
-    if {$bterm eq "NULL"} {
-        error "eco: no port $port_name"
-    }
+foreach bterm [$block getBTerms] {
     set port_net [$bterm getNet]
-    set loads [$port_net getITerms]
-    if {[llength $loads] == 1 &&
-        [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {$port_net eq "NULL" || [$port_net getSigType] in {POWER GROUND CLOCK}} {
         continue
     }
-    set name port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-    set name [string trimright $name _]
+    set iterms [$port_net getITerms]
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {[llength $iterms] == 0 ||
+            ([llength $iterms] == 1 && [eco_is_buffer [[lindex $iterms 0] getInst]])} {
+            continue
+        }
+        set master_name [expr {[llength $iterms] > 4 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    } else {
+        set driver [$port_net getFirstOutput]
+        if {$driver eq "NULL" || ([llength $iterms] == 1 && [eco_is_buffer [$driver getInst]])} {
+            continue
+        }
+        set master_name BUFx4_ASAP7_75t_L
+    }
+    set name [string trimright port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     set pin_box [$bterm getBBox]
     set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
@@ -420,12 +427,18 @@ foreach {port_name master_name} $port_buffer_cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set buffer_net [odb::dbNet_create $block ${name}_net]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $buffer_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+    } else {
+        $bterm disconnect
+        $bterm connect $buffer_net
     }
     [$inst findITerm A] connect $port_net
     [$inst findITerm Y] connect $buffer_net
+    puts "ECO: [$bterm getName] gets $master_name $name"
     incr port_buffers
 }
 puts "ECO: $port_buffers port buffers"
