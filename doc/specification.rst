@@ -918,6 +918,15 @@ bottom edge and APB, TAP, test, ``rst_n``, ``pclk`` and ``presetn`` on the top
 edge, each group within a 40 um band centred on the spine. The top routes
 signals on M7 over the slices and on M2 to M7 in the channels.
 
+The M6 blockage over the rest of each slice is wide enough to call for
+72 nm of M6 spacing, which the router did not always keep where its wires
+end or jog at the open band's outer edge (R26 to R29). The ECO therefore
+lines that edge with a 40 nm M6 blockage while it routes, so that top wires
+stay 112 nm clear of it (R30). Every input port meets a buffer first.
+Placement buffers the ports, and the ECO adds a buffer at each port that
+the scan stitch wires after placement (``scan_in[16]`` to ``scan_in[23]``)
+or ties to logic beside the port (``scan_en``, ``test_mode``) (R30).
+
 11.2 Slice
 ----------
 

@@ -42,6 +42,7 @@ R26   top from synthesis, branch r26          sign-off    -38.3     -140.8      
 R27   top clock groups trimmed on GR          sign-off    -18.3     -36.9       +3.2        1,522   29     3,387          r27_top_clock_groups_trial
 R28   bench: steal phase after reset         RTL         --        --          --          --      --     --             r28_bench_steal_phase
 R29   top ECO, slice tree branches trimmed   sign-off    -17.1     -35.6       +2.9        1,522   10     3,384          r29_top_tap_trim
+R30   top ECO, port buffers and M6 strips    sign-off    -13.3     -17.3       +3.3        1,522   2      3,386          r30_top_eco_ports_strips
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -66,3 +67,6 @@ and the branch is merged with its record. Its timing is sign-off's (TNS at
 SS, hold at FF), and its DRC count is the router's after the ECO. R28
 changed the bench only. R29 is R27's route with the ECO run again on
 branch ``r29``, merged with its record, and its figures are read as R27's.
+R30 is R27's route with the ECO run again on branch ``r30``, merged with
+its record. Its DRC count is the router's, whose two markers lie against
+the ECO's own M6 strips, and sign-off's routing check finds no violation.

@@ -9,30 +9,30 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed top, run R29](runs/img/milvus_nav_final_r29.png)
+![Routed top, run R30](runs/img/milvus_nav_final_r30.png)
 
 The design is in its second milestone and is not signed off. The RTL is
 frozen at commit `13023f1` (specification, section 12.6), with one later
 change to the top: the scan channels are wired through the slices in the
 RTL, since sign-off's `equiv` and `rtl` found them tied there. `make
 signoff` has run on the checkout four times (R19 to R22), and the top's
-latest builds (R27, R29) ran its recipes by hand in checkouts of their own
-and were signed off there with `signoff run --record`.
+latest builds (R27, R29, R30) ran its recipes by hand in checkouts of their
+own and were signed off there with `signoff run --record`.
 The slice's timing is met at sign-off (R19: setup +9.3 ps, hold +5.6 ps);
 its clock-pin slew on two pins, one slew miss at a scan port and IR drop
 (0.72% against 0.5%) stay open. The top is repaired on its global route,
 where its register tree is also reshaped and trimmed group by group, and by
 an ECO on the extracted route that mends slews with stronger drivers
-instead of new buffers and trims the slice tree's branches. In R29 every
-skew budget is met: the whole chip's registers span 86.3 ps at SS and
-75.7 ps at FF against 100 ps (R22: 218.0 ps), and the slice clock pins lie
-within 11.9 and 15.0 ps against 20 ps. Hold is met in every mode and corner,
-`equiv`, `rtl`, IR drop and the top's hold buffers pass, and setup misses by
-17.1 ps on four endpoints of the flag merge at SS. Ten router violations and
-three LVS shorts remain, six of the violations in the spine just below the
-middle row channel, whose vertical tracks are nearly all taken. The DRC
-deck judges no marker. Clock-pin slew on 49 pins, slew on one net and ten
-ports without a port buffer stay open too.
+instead of new buffers, trims the slice tree's branches, buffers the ports
+that the scan stitch wires after placement and keeps top wires clear of
+the slices' blockages while it routes. In R30 the top's routing, LVS and
+DRC pass at sign-off, and every skew budget is met: the whole chip's
+registers span 86.9 ps at SS and 75.5 ps at FF against 100 ps (R22:
+218.0 ps), and the slice clock pins lie within 12.0 and 15.2 ps against
+20 ps. Hold is met in every mode and corner, `equiv`, `rtl`, IR drop and the
+top's hold buffers pass, and setup misses by 13.3 ps on two endpoints of the
+flag merge at SS. Clock-pin slew on 49 pins and two scan output ports
+without a port buffer stay open too.
 
 ## Targets and measured results
 
@@ -49,53 +49,47 @@ typical-only SRAM views, so every such figure is an estimate.
 | Latency, quote change to first flag | at most 24 cycles | 18 | R21, bench `latency` |
 | Setup at SS, slice | 0 ps in every mode | +9.3 ps in every mode after the ECO stage (R16 without it: -10.5 ps) | R19 |
 | Hold, slice | 0 ps in every mode | +5.6 ps (worst corner FF) | R19 |
-| Setup and hold, top | 0 ps in every mode | setup -17.1 ps at SS on four endpoints of the flag merge's read path (TNS -35.6 ps), met at TT and FF; hold +4.0 ps at SS and +2.9 ps at FF, met in every mode and corner (R22: setup -6.7 ps on one endpoint) | R29 |
+| Setup and hold, top | 0 ps in every mode | setup -13.3 ps at SS on two endpoints of the flag merge's read path (TNS -17.3 ps), met at TT and FF; hold +4.0 ps at SS and +3.3 ps at FF, met in every mode and corner (R29: setup -17.1 ps on four endpoints; R22: -6.7 ps on one) | R30 |
 | Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R29 |
-| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 11.9 ps at SS and 15.0 ps at FF (flat, extracted; R27: 20.9 and 19.1 ps; R22: 13.5 and 12.5 ps) | R29, `make check-skew` |
-| Skew through the hierarchy | at most 100 ps | 86.3 ps at SS (493.8 to 580.1 ps) and 75.7 ps at FF over all 55,441 registers (R22: 218.0 and 141.7 ps) | R29, `make check-skew` |
-| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 4.66% (2,033 buffers; R22: 6.30%) | R19, R29, `make check-physical` |
-| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R29 |
+| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 12.0 ps at SS and 15.2 ps at FF (flat, extracted; R27: 20.9 and 19.1 ps; R22: 13.5 and 12.5 ps) | R30, `make check-skew` |
+| Skew through the hierarchy | at most 100 ps | 86.9 ps at SS (493.1 to 580.0 ps) and 75.5 ps at FF over all 55,441 registers (R22: 218.0 and 141.7 ps) | R30, `make check-skew` |
+| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 4.65% (2,033 buffers; R22: 6.30%) | R19, R30, `make check-physical` |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R30 |
 | Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,346 routed after the ECO | R19 |
-| Top's own cells | 14,000 (estimate) | 15,368 synthesized, 19,278 placed after the ECO | R27, R29 |
+| Top's own cells | 14,000 (estimate) | 15,368 synthesized, 19,288 placed after the ECO | R27, R30 |
 | Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R19 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16, R19 |
-| Top routing | no overflow, no DRC marker | 1,522 cells of global-route overflow; 113 router violations after the route stage and 10 after the ECO, 6 of them in the spine just below the middle row channel; 3 LVS shorts; no DRC marker judged in the deck's 422 sampled windows (R27: 29 violations, 7 shorts, 4 markers) | R29 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R27, R29, `make check-chains scan-sim-final` |
+| Top routing | no overflow, no DRC marker | 1,522 cells of global-route overflow; 113 router violations after the route stage and 2 after the ECO, both against the ECO's own M6 strips, which are removed before the database is written; sign-off finds no routing violation, no LVS short and no judged DRC marker in the deck's 422 sampled windows (R29: 10 violations, 3 shorts) | R30 |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R27, R30, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R27, `make bist-sim-final` |
-| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R27, R29, `make reset-sim-final` |
+| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R27, R30, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 100% of 30 and 100% of 20, top 96.7% of 30 and 100% of 20 | R28, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% from the bumps (R17: 15.9%; sign-off `ir` passes) | R19, R27 |
-| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.4 mW for the top with its eight slices | R19, R27 |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%; sign-off `ir` passes) | R19, R30 |
+| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.4 mW for the top with its eight slices | R19, R30 |
 
 ## Open items
 
 Each is a row of `signoff/pending` with its figure.
 
-- Top setup -17.1 ps at SS on four endpoints of the flag merge's read
-  path: `read_ptr` is clocked at the late end of the register tree and the
-  captured `flag_data` in the gated branches of flag merge slice 6 (R29).
-- Top routing and LVS: 10 router violations after the ECO and 3 LVS shorts
-  (R29). Six violations lie in the spine just below the middle row channel,
-  where the routed wires take nearly every vertical M3, M5 and M7 track
-  while M7 over the slices a little further out stays mostly free; the
-  global route must move vertical traffic there. Three are a gated clock
-  net of the flag merge against `u_slice6`'s edge, as in R26 and R27. The
-  ECO's closing of the first M3 track beside each slice (R25) and of the
-  gaps between paired M5 straps (R27), and the straps centred on the M3
-  tracks, removed the earlier causes.
-- Top electrical: one net (`net8757`, about 125 um, 636.2 ps) whose driver
-  stands beside its own driver in the spine, and ten input ports without a
-  port buffer, `scan_in[16]` to `scan_in[23]` (wired by the stitch after
-  placement), `scan_en` and `test_mode` (R29).
-- Top clocks: 49 clock pins over 60 ps, worst 90.1 ps, on leaf nets whose
-  slew the routed wire sets (R29; R22: 11 pins).
-- Flat timing: hold -13.6 ps at SS and -9.5 ps at FF on paths that the
+- Top setup -13.3 ps at SS on two endpoints of the flag merge's read
+  path: `read_ptr` is clocked about 108 ps after the captured `flag_data`,
+  through a tree net of 57 fF over about 212 um whose leaf buffer sees
+  190 ps of slew (R30).
+- Top electrical: two scan output ports, `scan_out[21]` and
+  `scan_out[23]`, are driven by flops that drive other logic as well. The
+  ECO now buffers every such port, but no full ECO has run with that rule
+  yet (R30).
+- Top clocks: 49 clock pins over 60 ps, worst 91.2 ps, on nine tree nets
+  whose slew the routed wire sets. A stronger driver brings one of the pins
+  under the limit and leaves the others over it, so the nets must be split
+  (R30; R22: 11 pins).
+- Flat timing: hold -13.1 ps at SS and -9.2 ps at FF on paths that the
   slices launch into the top, which the top's sign-off with the slice's
   timing views meets (+4.0 ps). The view's one clock-to-output arc a corner
   is slower than the flat early path (27.1 ps on R27's worst path), so the
-  top's hold repair must take the flat figures (R27, R29).
+  top's hold repair must take the flat figures (R27, R30).
 - Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
   driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
   without a buffer, and IR drop 0.72% against 0.5% at the macro clock
