@@ -127,6 +127,13 @@ left to excuse and are removed with this record::
     lvs shorts pass 0 shorts
     lvs opens pass 0 of 21090 nets open
 
+With those rows removed and the others rewritten, ``signoff run --only
+routing,lvs,electrical,slack,clocks`` on the same build passed ``routing``
+and ``lvs`` and kept the other three open under their rows::
+
+    SIGNOFF PARTIAL milvus_nav (not signed off): 2 passed; open: slack,
+    clocks, electrical
+
 The setup misses are the flag merge's read path of R27 and R29, now
 ``read_ptr[13]`` to ``flag_data[87]`` (-13.3 ps, TNS -17.3 ps). On R29's
 worst path ``read_ptr`` is clocked at 600.4 ps and ``flag_data`` at
