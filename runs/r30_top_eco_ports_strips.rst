@@ -164,13 +164,13 @@ area (2,033 buffers), check-chains passes with the port buffers in place,
 and check-flat-sta fails with setup -13.3 ps and hold -13.1 ps at SS and
 -9.2 ps at FF on paths that the slices launch into the top, as in R29.
 
-scan-sim-final and reset-sim-final pass on R30's final netlists (every
-chain of both levels shifts, 24 channels in 3,418 cycles; 1,451 ns with no
-control output unknown).
+scan-sim-final, reset-sim-final and bist-sim-final pass on R30's final
+netlists: every chain of both levels shifts (24 channels in 3,418 cycles),
+no control output is unknown in 1,451 ns after reset, and March C- passes
+on all 72 macros, done 2,773 clk cycles after start.
 
 4. Not run
 ==========
 
-No full ECO has run with the output port buffers. bist-sim-final was still
-running when this record was written, so no BIST figure is given for R30
-(R27's final netlists pass it).
+No full ECO has run with the output port buffers, so the two scan output
+ports stay open in ``electrical``.
