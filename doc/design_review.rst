@@ -243,9 +243,9 @@ checks come from the flow's runs. Both levels now have a final netlist and
 GDS, built by ``make signoff`` (R19 to R22) and, for the top, by the same
 recipes run by hand (R27, R29, R30). On the final netlists the scan shift
 and reset simulations pass and the chains trace as reported (R21, R22, R27,
-R30), the BIST simulation passes (R22, R27, R30), and hold buffers take 3.28% of
-the slice's cell area and 4.65% of the top's (R30, under the 8% budget;
-R22: 6.30%). The top's timing (setup -13.3 ps on two endpoints at SS, hold
-met) and the slice's IR drop are open (R19, R30), so DR-15 stays open. DR-14 is closed
-by R29's skew (whole chip 86.3 ps at SS, slice clock pins within 11.9 ps),
-and DR-10 by R22's timing of ``tdo``.
+R30), the BIST simulation passes (R22, R27, R30), and hold buffers take
+3.28% of the slice's cell area and 4.65% of the top's (R30, under the 8%
+budget; R22: 6.30%). The top's timing (setup -13.3 ps on two endpoints at
+SS, hold met) and the slice's IR drop are open (R19, R30), so DR-15 stays
+open. DR-14 is closed by R29's skew (whole chip 86.3 ps at SS, slice clock
+pins within 11.9 ps), and DR-10 by R22's timing of ``tdo``.
