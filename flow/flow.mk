@@ -14,9 +14,12 @@ SLICE_VIEWS  := $(SLICE_OUT)/views
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# OpenROAD runs on exactly 8 threads, so that its results repeat.
+# OpenROAD runs on a fixed thread count, so that its results repeat. Beside
+# the top's runs, SLICE_THREADS=6 on make's command line lowers it for the
+# stages from the clock tree on.
+SLICE_THREADS  ?= 8
 SLICE_YOSYS    ?= yosys
-SLICE_OPENROAD ?= openroad -no_init -no_splash -exit -threads 8
+SLICE_OPENROAD ?= openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 SLICE_XVFB     ?= xvfb-run -a -s "-screen 0 1600x1200x24"
 
 # The global route estimate of congestion can be left out (0) for speed.
@@ -61,7 +64,7 @@ SLICE_FINAL_INPUTS := $(SLICE_OUT)/5_3_eco.odb $(SLICE_FLOW)/final.tcl $(SLICE_F
 # once instead of writing the same database.
 SLICE_LOCK = flock -n -E 75 $(SLICE_OUT)/.stage.lock env
 
-SLICE_ENV := TMPDIR=/tmp FLOW_SETUP=$(SLICE_FLOW)/setup.tcl FLOW_BUILD=$(SLICE_OUT)
+SLICE_ENV := TMPDIR=/tmp FLOW_SETUP=$(SLICE_FLOW)/setup.tcl FLOW_BUILD=$(SLICE_OUT) FLOW_THREADS=$(SLICE_THREADS)
 
 # A stage reruns when the content of its inputs changes, not their dates. The
 # stamp holds the hashes of the inputs and the tool versions, and is written

@@ -5,6 +5,12 @@
 
 source [file join [file dirname [info script]] .. lib stage.tcl]
 
+# make's SLICE_THREADS, when given, replaces the fixed count.
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+    set_thread_count $flow_threads
+}
+
 set drt_end_iteration 64
 
 flow_read_kit {slow}

@@ -8,6 +8,12 @@ source [file join [file dirname [info script]] .. lib reports.tcl]
 source [file join [file dirname [info script]] .. lib reports_clock.tcl]
 source [file join [file dirname [info script]] .. lib names.tcl]
 
+# make's SLICE_THREADS, when given, replaces the fixed count.
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+    set_thread_count $flow_threads
+}
+
 set setup_margin      3
 set hold_margin       6
 set drt_end_iteration 64
@@ -27,7 +33,7 @@ set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 
 file mkdir [file join $flow_build logs]
 exec env EXTRACT_ODB=[file join $flow_build 5_route.odb] \
     EXTRACT_SPEF=[file join $flow_build 5_3_eco_before.spef] \
-    openroad -no_init -no_splash -exit -threads 8 [file join [file dirname [info script]] extract.tcl] \
+    openroad -no_init -no_splash -exit -threads $flow_threads [file join [file dirname [info script]] extract.tcl] \
     > [file join $flow_build logs 5_3_eco_extract.log] 2>@1
 
 flow_read_kit {slow fast}
@@ -190,7 +196,7 @@ flow_save 5_3_eco.odb
 flow_step reports
 set spef [file join $flow_build 5_3_eco.spef]
 exec env EXTRACT_ODB=[file join $flow_build 5_3_eco.odb] EXTRACT_SPEF=$spef \
-    openroad -no_init -no_splash -exit -threads 8 [file join [file dirname [info script]] extract.tcl] \
+    openroad -no_init -no_splash -exit -threads $flow_threads [file join [file dirname [info script]] extract.tcl] \
     > [file join $flow_build logs 5_3_eco_extract_after.log] 2>@1
 foreach corner {slow fast} {
     read_spef -corner $corner $spef

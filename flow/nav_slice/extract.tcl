@@ -8,6 +8,12 @@
 source [file join [file dirname [info script]] .. lib stage.tcl]
 source [file join [file dirname [info script]] .. lib names.tcl]
 
+# make's SLICE_THREADS, when given, replaces the fixed count.
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+    set_thread_count $flow_threads
+}
+
 flow_read_kit {slow}
 read_db $::env(EXTRACT_ODB)
 flow_plain_clock_names

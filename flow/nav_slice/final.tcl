@@ -7,6 +7,12 @@ source [file join [file dirname [info script]] .. lib stage.tcl]
 source [file join [file dirname [info script]] .. lib reports.tcl]
 source [file join [file dirname [info script]] .. lib reports_clock.tcl]
 
+# make's SLICE_THREADS, when given, replaces the fixed count.
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+    set_thread_count $flow_threads
+}
+
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 flow_read_kit {slow fast}
@@ -36,7 +42,7 @@ write_def [file join $flow_build 6_final.def]
 write_verilog [file join $flow_build 6_final.v]
 exec env EXTRACT_ODB=[file join $flow_build 6_final.odb] \
     EXTRACT_SPEF=[file join $flow_build 6_final.spef] \
-    openroad -no_init -no_splash -exit -threads 8 [file join [file dirname [info script]] extract.tcl] \
+    openroad -no_init -no_splash -exit -threads $flow_threads [file join [file dirname [info script]] extract.tcl] \
     > [file join $flow_build logs 6_final_extract.log] 2>@1
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,12 @@ source [file join [file dirname [info script]] .. lib stage.tcl]
 source [file join [file dirname [info script]] .. lib reports.tcl]
 source [file join [file dirname [info script]] .. lib reports_clock.tcl]
 
+# make's SLICE_THREADS, when given, replaces the fixed count.
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+    set_thread_count $flow_threads
+}
+
 set route_iterations   30
 set hold_margin        8
 
