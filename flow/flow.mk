@@ -53,7 +53,8 @@ SLICE_ROUTE_INPUTS := $(SLICE_OUT)/4_cts.odb $(SLICE_FLOW)/route.tcl flow/lib/re
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
 SLICE_DROUTE_INPUTS := $(SLICE_OUT)/5_1_grt.odb $(SLICE_FLOW)/droute.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL)
-SLICE_ECO_INPUTS   := $(SLICE_OUT)/5_route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/extract.tcl \
+SLICE_ECO_INPUTS   := $(SLICE_OUT)/5_route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_route.tcl \
+                      $(SLICE_FLOW)/eco_reports.tcl $(SLICE_FLOW)/extract.tcl \
                       flow/lib/names.tcl flow/lib/reports_clock.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
 SLICE_FINAL_INPUTS := $(SLICE_OUT)/5_3_eco.odb $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/extract.tcl \
@@ -238,8 +239,9 @@ eco-nav_slice: $(SLICE_OUT)/5_3_eco.odb
 $(SLICE_STAMPS)/eco.sha: slice-force $(SLICE_OUT)/5_route.odb
 	$(call slice_stamp,$(SLICE_ECO_INPUTS),$(SLICE_OPENROAD_VERSION))
 
-# The ECO exits with status 3 when its detailed route finds a pin without
-# an access point (eco.tcl says how each further attempt differs).
+# Each attempt repairs (eco.tcl) and then routes in a session of its own
+# (eco_route.tcl), which exits with status 3 when the router finds a pin
+# without an access point (eco.tcl says how each further attempt differs).
 $(SLICE_OUT)/5_3_eco.odb: $(SLICE_STAMPS)/eco.sha
 	@mkdir -p $(SLICE_LOGS)
 	@rm -f $(SLICE_OUT)/5_3_eco_pins.txt
@@ -248,11 +250,18 @@ $(SLICE_OUT)/5_3_eco.odb: $(SLICE_STAMPS)/eco.sha
 	    $(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) ECO_ATTEMPT=$$attempt \
 	        $(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl > $(SLICE_LOGS)/5_3_eco_$$attempt.log 2>&1; \
 	    status=$$?; cp $(SLICE_LOGS)/5_3_eco_$$attempt.log $(SLICE_LOGS)/5_3_eco.log; \
+	    [ $$status -eq 0 ] || break; \
+	    $(SLICE_LOCK) $(SLICE_ENV) ECO_ATTEMPT=$$attempt \
+	        $(SLICE_OPENROAD) $(SLICE_FLOW)/eco_route.tcl > $(SLICE_LOGS)/5_3_eco_route_$$attempt.log 2>&1; \
+	    status=$$?; cp $(SLICE_LOGS)/5_3_eco_route_$$attempt.log $(SLICE_LOGS)/5_3_eco_route.log; \
 	    sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	        $(SLICE_LOGS)/5_3_eco_$$attempt.log >> $(SLICE_OUT)/5_3_eco_pins.txt; \
+	        $(SLICE_LOGS)/5_3_eco_route_$$attempt.log >> $(SLICE_OUT)/5_3_eco_pins.txt; \
 	    [ $$status -eq 3 ] || break; \
 	done; \
-	if [ $$status -ne 0 ]; then tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1; fi
+	if [ $$status -ne 0 ]; then tail -20 $(SLICE_LOGS)/5_3_eco.log $(SLICE_LOGS)/5_3_eco_route.log; exit 1; fi
+	$(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/eco_reports.tcl > $(SLICE_LOGS)/5_3_eco_reports.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/5_3_eco_reports.log; exit 1; }
 	@head -2 $(SLICE_OUT)/reports/eco_timing.rpt
 	@head -2 $(SLICE_OUT)/reports/eco_hold.rpt
 

@@ -16,12 +16,11 @@ if {[info exists ::env(FLOW_THREADS)]} {
 
 set setup_margin      3
 set hold_margin       6
-set drt_end_iteration 64
 
 # The detailed route of an ECO can stop with DRT-1231, no access point on a
 # pin of a net that the repair did not touch (R13: u_ingress.entry_data[390]_reg/D,
-# in its second round; R18: u_egress.entry_word[949]_reg/SE). The stage then
-# exits with status 3, the make recipe takes the pins that the router names
+# in its second round; R18: u_egress.entry_word[949]_reg/SE). The route
+# session then exits with status 3, the make recipe takes the pins that the router names
 # in the log into 5_3_eco_pins.txt and runs the stage again from the routed
 # database: those pins' nets lose their wires as well (R18 then routed to 0
 # violations), and once a second attempt has stopped the same way every
@@ -173,34 +172,11 @@ if {$eco_repair} {
     puts "FLOW eco: attempt $eco_attempt, [llength $named_pins] pins named before, [dict size $touched] nets lose their wires"
     global_route -end_incremental -allow_congestion \
         -congestion_report_file [file join $flow_reports eco_congestion.rpt]
-
-    flow_step detailed_route
-    # The router names the pin in its log only; the make recipe takes it
-    # from there into 5_3_eco_pins.txt.
-    if {[catch {detailed_route -droute_end_iter $drt_end_iteration \
-                    -output_drc [file join $flow_reports eco_drc.rpt] -verbose 1} message]} {
-        if {![string match *DRT-1231* $message]} {
-            error $message
-        }
-        puts "FLOW eco: detailed route stopped on attempt $eco_attempt: $message"
-        exit 3
-    }
-    check_antennas -report_file [file join $flow_reports eco_antennas.rpt]
 }
-flow_save 5_3_eco.odb
 
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-flow_step reports
-set spef [file join $flow_build 5_3_eco.spef]
-exec env EXTRACT_ODB=[file join $flow_build 5_3_eco.odb] EXTRACT_SPEF=$spef \
-    openroad -no_init -no_splash -exit -threads $flow_threads [file join [file dirname [info script]] extract.tcl] \
-    > [file join $flow_build logs 5_3_eco_extract_after.log] 2>@1
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-flow_report_timing eco
-flow_report_hold eco
+# The detailed route runs in a session of its own (eco_route.tcl), which
+# holds no timing data. With both corners' parasitics loaded beside the
+# router this stage reached 23.5 GB and was killed for memory beside the
+# top's sign-off (R31).
+flow_save 5_3_eco_repaired.odb
 flow_step done
