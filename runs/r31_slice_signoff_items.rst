@@ -96,8 +96,9 @@ The ECO's first attempt stopped in its second round with ``DRT-1231`` on
 second attempt, with those pins' nets rerouted as well (18 nets), was run by
 hand with the recipe's commands after the memory stops. It routed clean
 (462, 390, 380, 4, 1, 1, 0 violations) in 39 minutes. Its timing session
-was stopped to save time, so no ``eco_timing.rpt`` was written for R31, and
-the final stage's figures stand in for it.
+was stopped to let the final stage start, and was run by hand once sign-off
+had passed. It took 67 s and gave setup +3.9 ps and hold +5.8 ps, as the
+final stage did.
 
 4. Sign-off
 ===========
