@@ -14,9 +14,12 @@ SLICE_VIEWS  := $(SLICE_OUT)/views
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# OpenROAD runs on exactly 8 threads, so that its results repeat.
+# OpenROAD runs on a fixed thread count, so that its results repeat. Beside
+# the top's runs, SLICE_THREADS=6 on make's command line lowers it for the
+# stages from the clock tree on.
+SLICE_THREADS  ?= 8
 SLICE_YOSYS    ?= yosys
-SLICE_OPENROAD ?= openroad -no_init -no_splash -exit -threads 8
+SLICE_OPENROAD ?= openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 SLICE_XVFB     ?= xvfb-run -a -s "-screen 0 1600x1200x24"
 
 # The global route estimate of congestion can be left out (0) for speed.
@@ -50,7 +53,8 @@ SLICE_ROUTE_INPUTS := $(SLICE_OUT)/4_cts.odb $(SLICE_FLOW)/route.tcl flow/lib/re
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
 SLICE_DROUTE_INPUTS := $(SLICE_OUT)/5_1_grt.odb $(SLICE_FLOW)/droute.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL)
-SLICE_ECO_INPUTS   := $(SLICE_OUT)/5_route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/extract.tcl \
+SLICE_ECO_INPUTS   := $(SLICE_OUT)/5_route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_route.tcl \
+                      $(SLICE_FLOW)/eco_reports.tcl $(SLICE_FLOW)/extract.tcl \
                       flow/lib/names.tcl flow/lib/reports_clock.tcl \
                       $(SLICE_FLOW)/setup.tcl $(SLICE_LIB_TCL) $(SLICE_SDC_ALL)
 SLICE_FINAL_INPUTS := $(SLICE_OUT)/5_3_eco.odb $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/extract.tcl \
@@ -61,7 +65,7 @@ SLICE_FINAL_INPUTS := $(SLICE_OUT)/5_3_eco.odb $(SLICE_FLOW)/final.tcl $(SLICE_F
 # once instead of writing the same database.
 SLICE_LOCK = flock -n -E 75 $(SLICE_OUT)/.stage.lock env
 
-SLICE_ENV := TMPDIR=/tmp FLOW_SETUP=$(SLICE_FLOW)/setup.tcl FLOW_BUILD=$(SLICE_OUT)
+SLICE_ENV := TMPDIR=/tmp FLOW_SETUP=$(SLICE_FLOW)/setup.tcl FLOW_BUILD=$(SLICE_OUT) FLOW_THREADS=$(SLICE_THREADS)
 
 # A stage reruns when the content of its inputs changes, not their dates. The
 # stamp holds the hashes of the inputs and the tool versions, and is written
@@ -235,8 +239,9 @@ eco-nav_slice: $(SLICE_OUT)/5_3_eco.odb
 $(SLICE_STAMPS)/eco.sha: slice-force $(SLICE_OUT)/5_route.odb
 	$(call slice_stamp,$(SLICE_ECO_INPUTS),$(SLICE_OPENROAD_VERSION))
 
-# The ECO exits with status 3 when its detailed route finds a pin without
-# an access point (eco.tcl says how each further attempt differs).
+# Each attempt repairs (eco.tcl) and then routes in a session of its own
+# (eco_route.tcl), which exits with status 3 when the router finds a pin
+# without an access point (eco.tcl says how each further attempt differs).
 $(SLICE_OUT)/5_3_eco.odb: $(SLICE_STAMPS)/eco.sha
 	@mkdir -p $(SLICE_LOGS)
 	@rm -f $(SLICE_OUT)/5_3_eco_pins.txt
@@ -245,11 +250,18 @@ $(SLICE_OUT)/5_3_eco.odb: $(SLICE_STAMPS)/eco.sha
 	    $(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) ECO_ATTEMPT=$$attempt \
 	        $(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl > $(SLICE_LOGS)/5_3_eco_$$attempt.log 2>&1; \
 	    status=$$?; cp $(SLICE_LOGS)/5_3_eco_$$attempt.log $(SLICE_LOGS)/5_3_eco.log; \
+	    [ $$status -eq 0 ] || break; \
+	    $(SLICE_LOCK) $(SLICE_ENV) ECO_ATTEMPT=$$attempt \
+	        $(SLICE_OPENROAD) $(SLICE_FLOW)/eco_route.tcl > $(SLICE_LOGS)/5_3_eco_route_$$attempt.log 2>&1; \
+	    status=$$?; cp $(SLICE_LOGS)/5_3_eco_route_$$attempt.log $(SLICE_LOGS)/5_3_eco_route.log; \
 	    sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	        $(SLICE_LOGS)/5_3_eco_$$attempt.log >> $(SLICE_OUT)/5_3_eco_pins.txt; \
+	        $(SLICE_LOGS)/5_3_eco_route_$$attempt.log >> $(SLICE_OUT)/5_3_eco_pins.txt; \
 	    [ $$status -eq 3 ] || break; \
 	done; \
-	if [ $$status -ne 0 ]; then tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1; fi
+	if [ $$status -ne 0 ]; then tail -20 $(SLICE_LOGS)/5_3_eco.log $(SLICE_LOGS)/5_3_eco_route.log; exit 1; fi
+	$(SLICE_LOCK) $(SLICE_ENV) FLOW_SDC=$(SLICE_SDC) \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/eco_reports.tcl > $(SLICE_LOGS)/5_3_eco_reports.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/5_3_eco_reports.log; exit 1; }
 	@head -2 $(SLICE_OUT)/reports/eco_timing.rpt
 	@head -2 $(SLICE_OUT)/reports/eco_hold.rpt
 
