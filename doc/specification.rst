@@ -799,7 +799,10 @@ flow.
 
 Outside shift every SE pin is held at 0 by ``scan_en``, and each ``scan_in``
 bit loads only scan inputs (the SI pin of a chain's first flop, or a slice's
-``scan_in``), which the chain check proves on the final netlists. The paths
+``scan_in``), through the port's own buffer, which the chain check proves on
+the final netlists. The slice's clock tree stage puts a BUFx4 beside each of
+its 32 scan ports, since the chains are stitched after placement has
+buffered the ports (R31). The paths
 from ``scan_in`` are then false in the functional, capture, BIST and TAP
 modes. Those into the top's ``pclk`` flops still cross from ``clk`` to
 ``pclk`` and are bounded by one ``pclk`` period.
@@ -1027,6 +1030,14 @@ each clock gate whose registers arrive more than 8 ps ahead of the ungated
 registers' median, because the tree builder clocks the gates from a shallow
 tree of their own. The routed slice's register arrivals span 52.7 ps at SS
 (R9).
+A register more than 30 um from its leaf buffer gets a BUFx4 of its own,
+fed from the net above the leaf and shared by registers within 10 um of each
+other. In R19 two flops in the gap between two macros hung 49 um from their
+leaf buffer and had 81.0 ps of clock-pin slew at TT. Every BUFx8 and BUFx12f
+clock buffer is moved over the nearest pair of core straps in its row and
+fixed there, because at the row ends beside the macros' halos the rails fed
+them from one side only (R19: 0.72% of drop at the macro clock buffers,
+R31: 0.35%).
 
 11.4 Power grid
 ---------------

@@ -43,6 +43,7 @@ R27   top clock groups trimmed on GR          sign-off    -18.3     -36.9       
 R28   bench: steal phase after reset         RTL         --        --          --          --      --     --             r28_bench_steal_phase
 R29   top ECO, slice tree branches trimmed   sign-off    -17.1     -35.6       +2.9        1,522   10     3,384          r29_top_tap_trim
 R30   top ECO, port buffers and M6 strips    sign-off    -13.3     -17.3       +3.3        1,522   2      3,386          r30_top_eco_ports_strips
+R31   slice tree for its sign-off items      sign-off    +3.9      0           +5.8        0       0      8,618          r31_slice_signoff_items
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -69,4 +70,6 @@ changed the bench only. R29 is R27's route with the ECO run again on
 branch ``r29``, merged with its record, and its figures are read as R27's.
 R30 is R27's route with the ECO run again on branch ``r30``, merged with
 its record. Its DRC count is the router's, whose two markers lie against
-the ECO's own M6 strips, and sign-off's routing check finds no violation.
+the ECO's own M6 strips, and sign-off's routing check finds no violation. R31 rebuilt the slice
+from its clock tree stage on branch ``s31``, merged with its record, and its
+figures are sign-off's.

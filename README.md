@@ -11,16 +11,22 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 
 ![Routed top, run R30](runs/img/milvus_nav_final_r30.png)
 
-The design is in its second milestone and is not signed off. The RTL is
+The design is in its second milestone. The slice is signed off, and the
+top is not. The RTL is
 frozen at commit `13023f1` (specification, section 12.6), with one later
 change to the top: the scan channels are wired through the slices in the
 RTL, since sign-off's `equiv` and `rtl` found them tied there. `make
 signoff` has run on the checkout four times (R19 to R22), and the top's
 latest builds (R27, R29, R30) ran its recipes by hand in checkouts of their
 own and were signed off there with `signoff run --record`.
-The slice's timing is met at sign-off (R19: setup +9.3 ps, hold +5.6 ps);
-its clock-pin slew on two pins, one slew miss at a scan port and IR drop
-(0.72% against 0.5%) stay open. The top is repaired on its global route,
+
+The slice's layout of R31, rebuilt from the clock tree stage with buffers
+at its scan ports, a buffer for each far clock sink and its strong clock
+buffers over the core straps, gives SIGNOFF PASS with 28 checks passed
+(setup +3.9 ps, hold +5.8 ps, IR drop 0.35%). The top has not yet been
+rebuilt on it, and R30 stands on the slice's R19 layout.
+
+The top is repaired on its global route,
 where its register tree is also reshaped and trimmed group by group, and by
 an ECO on the extracted route that mends slews with stronger drivers
 instead of new buffers, trims the slice tree's branches, buffers the ports
@@ -47,10 +53,10 @@ typical-only SRAM views, so every such figure is an estimate.
 | Member updates per slice per 1,000 cycles | at least 1,900 | 1,977.3 | R21, bench `workload` |
 | Quote changes accepted per 1,000 cycles | at least 950 | 988.6 | R21, bench `workload` |
 | Latency, quote change to first flag | at most 24 cycles | 18 | R21, bench `latency` |
-| Setup at SS, slice | 0 ps in every mode | +9.3 ps in every mode after the ECO stage (R16 without it: -10.5 ps) | R19 |
-| Hold, slice | 0 ps in every mode | +5.6 ps (worst corner FF) | R19 |
+| Setup at SS, slice | 0 ps in every mode | +3.9 ps in every mode (R19: +9.3 ps) | R31 |
+| Hold, slice | 0 ps in every mode | +5.8 ps (worst corner FF) | R31 |
 | Setup and hold, top | 0 ps in every mode | setup -13.3 ps at SS on two endpoints of the flag merge's read path (TNS -17.3 ps), met at TT and FF; hold +4.0 ps at SS and +3.3 ps at FF, met in every mode and corner (R29: setup -17.1 ps on four endpoints; R22: -6.7 ps on one) | R30 |
-| Skew inside a slice | at most 80 ps | 46.3 ps (sign-off `clocks`), port registers within 28.6 ps of the mean; 40.4 ps at SS and 44.6 ps at FF in the flat top | R19, R29 |
+| Skew inside a slice | at most 80 ps | 51.7 ps (sign-off `clocks`), port registers within 32.9 ps of the mean (R31); 40.4 ps at SS and 44.5 ps at FF in the flat top on the R19 slice | R31, R30 |
 | Row taps of the top's tree | within 20 ps | the eight slice clock pins within 12.0 ps at SS and 15.2 ps at FF (flat, extracted; R27: 20.9 and 19.1 ps; R22: 13.5 and 12.5 ps) | R30, `make check-skew` |
 | Skew through the hierarchy | at most 100 ps | 86.9 ps at SS (493.1 to 580.0 ps) and 75.5 ps at FF over all 55,441 registers (R22: 218.0 and 141.7 ps) | R30, `make check-skew` |
 | Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 4.65% (2,033 buffers; R22: 6.30%) | R19, R30, `make check-physical` |
@@ -59,15 +65,15 @@ typical-only SRAM views, so every such figure is an estimate.
 | Top's own cells | 14,000 (estimate) | 15,368 synthesized, 19,288 placed after the ECO | R27, R30 |
 | Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R19 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
-| Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged | R16, R19 |
+| Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged, LVS clean | R31 |
 | Top routing | no overflow, no DRC marker | 1,522 cells of global-route overflow; 113 router violations after the route stage and 2 after the ECO, both against the ECO's own M6 strips, which are removed before the database is written; sign-off finds no routing violation, no LVS short and no judged DRC marker in the deck's 422 sampled windows (R29: 10 violations, 3 shorts) | R30 |
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R27, R30, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R27, R30, `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R27, R30, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 100% of 30 and 100% of 20, top 96.7% of 30 and 100% of 20 | R28, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.72% on VDD and 0.61% on VSS; top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%; sign-off `ir` passes) | R19, R30 |
-| Power at peak | 15 mW a slice (estimate) | 32.2 mW a slice (7.7 mW of it macros); 265.4 mW for the top with its eight slices | R19, R30 |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.33% on VDD and 0.35% on VSS (R19: 0.72% and 0.61%); top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%); sign-off `ir` passes at both levels | R31, R30 |
+| Power at peak | 15 mW a slice (estimate) | 32.3 mW a slice (R19: 32.2 mW, 7.7 mW of it macros); 265.4 mW for the top with its eight slices of R19 | R31, R30 |
 
 ## Open items
 
@@ -90,10 +96,9 @@ Each is a row of `signoff/pending` with its figure.
   timing views meets (+4.0 ps). The view's one clock-to-output arc a corner
   is slower than the flat early path (27.1 ps on R27's worst path), so the
   top's hold repair must take the flat figures (R27, R30).
-- Slice: clock-pin slew 81.0 ps on two pins, one chain-end lockup latch
-  driving its `scan_out` port over 230 um (363.8 ps), 18 scan ports
-  without a buffer, and IR drop 0.72% against 0.5% at the macro clock
-  buffers (R19, R21).
+- Levels: the top's latest build (R30) stands on the R19 slice layout,
+  whose sign-off is open. The slice is signed off on its R31 layout, and
+  the top must be rebuilt on R31's views (R30, R31).
 - One mutant survives, the top-level draw's read enable of a sum macro
   stuck at 1, which changes no port (R28). The slice-level survivor of R7
   is caught by the `ordering` run since R28.
@@ -128,7 +133,8 @@ builds both levels to GDS and their hand-off views, runs `signoff run` on
 `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv`.
 Each level is repaired after routing by an ECO stage on extracted
 parasitics; the top's mends slew and load misses with a stronger driver of
-the same family, never a new buffer. The top is also repaired on its global route's parasitics before
+the same family, never a new buffer, and it buffers every signal port
+that meets anything but a single buffer. The top is also repaired on its global route's parasitics before
 the detailed route, and its ECO keeps the wires of the clock nets and of
 long nets with setup slack to spare. The top is built against the routed slice's views (`build/nav_slice/views`); the
 slice's clock-tree-stage views (`TOP_SLICE_VIEWS=build/nav_slice/views_cts`)
@@ -146,7 +152,12 @@ then stopped on a script edited while it ran, so the own checks were run
 again by hand on R22's views (record R22, section 1). R27's top ran the
 recipes' commands by hand from its route stage, on R26's clock tree, in a checkout of its own,
 with the slice's R19 layout, and its sign-off and own checks followed there
-(record R27, section 1). The own checks cover what `signoff` does not:
+(record R27, section 1). R29 and R30 ran the top's ECO again in the same
+way on R27's route. R31 ran the slice's make targets from its clock tree
+stage in a checkout of its own, and its second ECO attempt by hand with the
+recipe's commands (record R31, section 3). The slice's ECO routes in a
+session of its own, since with both corners' parasitics loaded its router
+reached 23.5 GB. The own checks cover what `signoff` does not:
 
 | Target | What it checks |
 |---|---|
