@@ -155,7 +155,11 @@ with the slice's R19 layout, and its sign-off and own checks followed there
 (record R27, section 1). R29 and R30 ran the top's ECO again in the same
 way on R27's route. R31 ran the slice's make targets from its clock tree
 stage in a checkout of its own, and its second ECO attempt by hand with the
-recipe's commands (record R31, section 3). The slice's ECO routes in a
+recipe's commands (record R31, section 3). After R31 was merged, `make
+signoff` in this checkout found the slice's stages current and signed the
+slice off again (SIGNOFF PASS, 28 passed), and it started the top from
+synthesis on R31's views, which had not reached its sign-off when this was
+written. The slice's ECO routes in a
 session of its own, since with both corners' parasitics loaded its router
 reached 23.5 GB. The own checks cover what `signoff` does not:
 
