@@ -136,15 +136,15 @@ The worst drop is now at a BUFx24 repair buffer at the end of a row beside
 (2.50 and 2.69 mV) was about 0.2 mV above the signed-off figures. The
 slice's three rows are removed from ``signoff/pending``.
 
+``make views-nav_slice`` then wrote the routed slice's views. The
+abstract's outline (294.732 x 73.71 um) and all 461 pins, supply pins
+included, equal those of R19's abstract.
+
 After the merge, ``make signoff`` in the main checkout found every slice
 stage current and ran the slice's sign-off again (``SIDE_JOBS`` jobs beside
 the top's build), with the same verdict::
 
     SIGNOFF PASS nav_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-
-``make views-nav_slice`` then wrote the routed slice's views. The
-abstract's outline (294.732 x 73.71 um) and all 461 pins, supply pins
-included, equal those of R19's abstract.
 
 5. Picture
 ==========
