@@ -44,6 +44,7 @@ R28   bench: steal phase after reset         RTL         --        --          -
 R29   top ECO, slice tree branches trimmed   sign-off    -17.1     -35.6       +2.9        1,522   10     3,384          r29_top_tap_trim
 R30   top ECO, port buffers and M6 strips    sign-off    -13.3     -17.3       +3.3        1,522   2      3,386          r30_top_eco_ports_strips
 R31   slice tree for its sign-off items      sign-off    +3.9      0           +5.8        0       0      8,618          r31_slice_signoff_items
+R32   make signoff, top on the R31 slice     sign-off    -2.3      -4.7        -17.1       1,526   2      3,409          r32_make_signoff_both_levels
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -73,3 +74,7 @@ its record. Its DRC count is the router's, whose two markers lie against
 the ECO's own M6 strips, and sign-off's routing check finds no violation. R31 rebuilt the slice
 from its clock tree stage on branch ``s31``, merged with its record, and its
 figures are sign-off's.
+R32 is the first top that ``make signoff`` built from synthesis on the
+merged flow, in the main checkout, on R31's slice. Its figures are
+sign-off's (TNS at SS, hold at FF), and its DRC count is the router's after
+the ECO, both markers against the ECO's own M6 strips.

@@ -9,36 +9,36 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed top, run R30](runs/img/milvus_nav_final_r30.png)
+![Routed top, run R32](runs/img/milvus_nav_final_r32.png)
 
 The design is in its second milestone. The slice is signed off, and the
 top is not. The RTL is
 frozen at commit `13023f1` (specification, section 12.6), with one later
 change to the top: the scan channels are wired through the slices in the
-RTL, since sign-off's `equiv` and `rtl` found them tied there. `make
-signoff` has run on the checkout four times (R19 to R22), and the top's
-latest builds (R27, R29, R30) ran its recipes by hand in checkouts of their
-own and were signed off there with `signoff run --record`.
+RTL, since sign-off's `equiv` and `rtl` found them tied there. In R32
+`make signoff` built the top from synthesis to GDS and views on the slice's
+R31 layout in this checkout and signed off both levels with `--record`.
 
 The slice's layout of R31, rebuilt from the clock tree stage with buffers
 at its scan ports, a buffer for each far clock sink and its strong clock
-buffers over the core straps, gives SIGNOFF PASS with 28 checks passed
-(setup +3.9 ps, hold +5.8 ps, IR drop 0.35%). The top has not yet been
-rebuilt on it, and R30 stands on the slice's R19 layout.
+buffers over the core straps, gives SIGNOFF PASS (28 checks passed in R31,
+27 in R32's `--record` run, where `record` has nothing to compare; setup
++3.9 ps, hold +5.8 ps, IR drop 0.35%). The top (R32) is not signed off:
+25 checks pass and `slack`, `clocks` and `electrical` are open.
 
 The top is repaired on its global route,
 where its register tree is also reshaped and trimmed group by group, and by
 an ECO on the extracted route that mends slews with stronger drivers
 instead of new buffers, trims the slice tree's branches, buffers the ports
 that the scan stitch wires after placement and keeps top wires clear of
-the slices' blockages while it routes. In R30 the top's routing, LVS and
-DRC pass at sign-off, and every skew budget is met: the whole chip's
-registers span 86.9 ps at SS and 75.5 ps at FF against 100 ps (R22:
-218.0 ps), and the slice clock pins lie within 12.0 and 15.2 ps against
-20 ps. Hold is met in every mode and corner, `equiv`, `rtl`, IR drop and the
-top's hold buffers pass, and setup misses by 13.3 ps on two endpoints of the
-flag merge at SS. Clock-pin slew on 49 pins and two scan output ports
-without a port buffer stay open too.
+the slices' blockages while it routes. In R32 the top's routing, LVS,
+DRC, `equiv`, `rtl`, `levels`, IR drop, port buffers and hold buffers pass,
+and the whole chip's registers span 81.9 ps at SS and 89.2 ps at FF against
+100 ps. Setup misses by 2.3 ps on five endpoints at SS (R30: 13.3 ps), hold
+by 17.1 ps at FF on one scan stitch, and the slice clock pins lie 27.9 ps
+apart at SS against 20 ps (R30: 12.0 ps), because the router detoured one
+branch of the slice tree. Clock-pin slew on 59 pins and slew on three slice
+output nets stay open too.
 
 ## Targets and measured results
 
@@ -55,50 +55,53 @@ typical-only SRAM views, so every such figure is an estimate.
 | Latency, quote change to first flag | at most 24 cycles | 18 | R21, bench `latency` |
 | Setup at SS, slice | 0 ps in every mode | +3.9 ps in every mode (R19: +9.3 ps) | R31 |
 | Hold, slice | 0 ps in every mode | +5.8 ps (worst corner FF) | R31 |
-| Setup and hold, top | 0 ps in every mode | setup -13.3 ps at SS on two endpoints of the flag merge's read path (TNS -17.3 ps), met at TT and FF; hold +4.0 ps at SS and +3.3 ps at FF, met in every mode and corner (R29: setup -17.1 ps on four endpoints; R22: -6.7 ps on one) | R30 |
-| Skew inside a slice | at most 80 ps | 51.7 ps (sign-off `clocks`), port registers within 32.9 ps of the mean (R31); 40.4 ps at SS and 44.5 ps at FF in the flat top on the R19 slice | R31, R30 |
-| Row taps of the top's tree | within 20 ps | the eight slice clock pins within 12.0 ps at SS and 15.2 ps at FF (flat, extracted; R27: 20.9 and 19.1 ps; R22: 13.5 and 12.5 ps) | R30, `make check-skew` |
-| Skew through the hierarchy | at most 100 ps | 86.9 ps at SS (493.1 to 580.0 ps) and 75.5 ps at FF over all 55,441 registers (R22: 218.0 and 141.7 ps) | R30, `make check-skew` |
-| Hold buffers | under 8% of cell area | slice 3.28% (3,897 buffers), top 4.65% (2,033 buffers; R22: 6.30%) | R19, R30, `make check-physical` |
-| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R19, R30 |
+| Setup and hold, top | 0 ps in every mode | setup -2.3 ps at SS on five endpoints (TNS -4.7 ps), met at TT and FF; hold +5.1 ps at SS, -17.1 ps at FF and -4.9 ps at TT on one scan stitch in every mode (R30: setup -13.3 ps on two endpoints, hold met; R22: setup -6.7 ps on one) | R32 |
+| Skew inside a slice | at most 80 ps | 51.7 ps (sign-off `clocks`), port registers within 32.9 ps of the mean (R31); 47.3 ps at SS and 36.2 ps at FF in the flat top on the R31 slice | R31, R32 `make check-skew` |
+| Row taps of the top's tree | within 20 ps | not met: the eight slice clock pins lie 27.9 ps apart at SS and 30.3 ps at FF (flat, extracted), row 1 late behind a detoured branch wire (R30: 12.0 and 15.2 ps; R27: 20.9 and 19.1 ps) | R32, `make check-skew` |
+| Skew through the hierarchy | at most 100 ps | 81.9 ps at SS (499.5 to 581.4 ps) and 89.2 ps at FF over all 55,441 registers (R30: 86.9 and 75.5 ps; R22: 218.0 and 141.7 ps) | R32, `make check-skew` |
+| Hold buffers | under 8% of cell area | slice 2.77% (3,280 buffers), top 5.25% (2,315 buffers; R30: 4.65%) | R31, R32, `make check-physical` |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R31, R32 |
 | Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,346 routed after the ECO | R19 |
-| Top's own cells | 14,000 (estimate) | 15,368 synthesized, 19,288 placed after the ECO | R27, R30 |
+| Top's own cells | 14,000 (estimate) | 15,368 synthesized, 19,613 placed after the ECO | R32 |
 | Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R19 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged, LVS clean | R31 |
-| Top routing | no overflow, no DRC marker | 1,522 cells of global-route overflow; 113 router violations after the route stage and 2 after the ECO, both against the ECO's own M6 strips, which are removed before the database is written; sign-off finds no routing violation, no LVS short and no judged DRC marker in the deck's 422 sampled windows (R29: 10 violations, 3 shorts) | R30 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R27, R30, `make check-chains scan-sim-final` |
+| Top routing | no overflow, no DRC marker | 1,526 cells of global-route overflow; 43 router violations after the route stage and 2 after the ECO, both against the ECO's own M6 strips, which are removed before the database is written; sign-off finds no routing violation, no LVS short and no judged DRC marker (R30: the same) | R32 |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R32, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R27, R30, `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R27, R30, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 100% of 30 and 100% of 20, top 96.7% of 30 and 100% of 20 | R28, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.33% on VDD and 0.35% on VSS (R19: 0.72% and 0.61%); top 1.59% on VDD and 1.56% on VSS from the bumps (R17: 15.9%); sign-off `ir` passes at both levels | R31, R30 |
-| Power at peak | 15 mW a slice (estimate) | 32.3 mW a slice (R19: 32.2 mW, 7.7 mW of it macros); 265.4 mW for the top with its eight slices of R19 | R31, R30 |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.33% on VDD and 0.35% on VSS (R19: 0.72% and 0.61%); top 1.60% from the bumps (R30: 1.59%; R17: 15.9%); sign-off `ir` passes at both levels | R31, R32 |
+| Power at peak | 15 mW a slice (estimate) | 32.3 mW a slice (R19: 32.2 mW, 7.7 mW of it macros); 265.7 mW for the top with its eight slices | R31, R32 |
 
 ## Open items
 
 Each is a row of `signoff/pending` with its figure.
 
-- Top setup -13.3 ps at SS on two endpoints of the flag merge's read
-  path: `read_ptr` is clocked about 108 ps after the captured `flag_data`,
-  through a tree net of 57 fF over about 212 um whose leaf buffer sees
-  190 ps of slew (R30).
-- Top electrical: two scan output ports, `scan_out[21]` and
-  `scan_out[23]`, are driven by flops that drive other logic as well. The
-  ECO now buffers every such port, but no full ECO has run with that rule
-  yet (R30).
-- Top clocks: 49 clock pins over 60 ps, worst 91.2 ps, on nine tree nets
-  whose slew the routed wire sets. A stronger driver brings one of the pins
-  under the limit and leaves the others over it, so the nets must be split
-  (R30; R22: 11 pins).
-- Flat timing: hold -13.1 ps at SS and -9.2 ps at FF on paths that the
-  slices launch into the top, which the top's sign-off with the slice's
-  timing views meets (+4.0 ps). The view's one clock-to-output arc a corner
-  is slower than the flat early path (27.1 ps on R27's worst path), so the
-  top's hold repair must take the flat figures (R27, R30).
-- Levels: the top's latest build (R30) stands on the R19 slice layout,
-  whose sign-off is open. The slice is signed off on its R31 layout, and
-  the top must be rebuilt on R31's views (R30, R31).
+- Top setup -2.3 ps at SS on five endpoints from `u_bist.state[0]_reg` into
+  the quote input's skid register, whose launching register is clocked
+  96.3 ps after the capturing one (R32).
+- Top hold -17.1 ps at FF on one scan stitch, `u_flag_merge.entry[1606]_reg`
+  to `u_quote_in.credit[3][3]_reg/SI`, clocked 80.1 ps apart through two
+  long tree nets; the ECO's hold repair could not bring it within its
+  margin (R32).
+- Top clocks: 59 clock pins over 60 ps at TT, worst 133.8 ps. The tree
+  builder's wire buffers on the flag merge's gated leaves stand 50 to 70 um
+  from their registers, and some leaf nets reach two groups of registers
+  80 um apart. R33 tries an ECO step that moves those drivers back and
+  splits the far groups (R32).
+- Row taps (`make check-skew`): the slice clock pins lie 27.9 ps apart at SS
+  and 30.3 ps at FF against 20 ps. The router detoured the slice tree's
+  lower branch wire to row 1 over the slice (R32).
+- Top electrical: slew over 320 ps on the loads of two slice output nets,
+  `fl_data[218]` (513.4 ps) and `fl_valid[4]` (345.1 ps), which the ECO
+  cannot mend with a stronger driver, and on `fl_ready[1]` (320.3 ps) (R32).
+- Flat timing: hold -17.1 ps at FF on the scan stitch above, then -6.3 ps
+  on registers that the slices' configuration read path feeds. The slice
+  view's one clock-to-output arc a corner overstates the early path (27.1 ps
+  on R27's worst path), so the top's hold repair does not see those misses
+  (R27, R32).
 - One mutant survives, the top-level draw's read enable of a sum macro
   stuck at 1, which changes no port (R28). The slice-level survivor of R7
   is caught by the `ordering` run since R28.
@@ -157,9 +160,10 @@ way on R27's route. R31 ran the slice's make targets from its clock tree
 stage in a checkout of its own, and its second ECO attempt by hand with the
 recipe's commands (record R31, section 3). After R31 was merged, `make
 signoff` in this checkout found the slice's stages current and signed the
-slice off again (SIGNOFF PASS, 28 passed), and it started the top from
-synthesis on R31's views, which had not reached its sign-off when this was
-written. The slice's ECO routes in a
+slice off again (SIGNOFF PASS, 28 passed), and it built the top from
+synthesis on R31's views; the session ended during the top's ECO, and
+`make signoff SIGNOFF_FLAGS=--record` went on from that stage to both
+levels' sign-off and the own checks (R32, record section 1). The slice's ECO routes in a
 session of its own, since with both corners' parasitics loaded its router
 reached 23.5 GB. The own checks cover what `signoff` does not:
 
