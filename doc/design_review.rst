@@ -164,8 +164,12 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        within the budget (95.6 ps at SS, 75.9 ps at FF), but its slice
        clock pins spread 20.9 ps at SS. R29, whose ECO trims the slice
        tree's branches, meets both: the slice clock pins within 11.9 ps at
-       SS and 15.0 ps at FF, the whole chip 86.3 ps and 75.7 ps. The
-       finding is closed by R29.
+       SS and 15.0 ps at FF, the whole chip 86.3 ps and 75.7 ps, which
+       closed the finding. R32, the first top that ``make signoff`` built
+       on the R31 slice, misses the taps again: the router detoured the
+       slice tree's lower branch wire to row 1 over the slice, and the
+       slice clock pins spread 27.9 ps at SS and 30.3 ps at FF (the whole
+       chip 81.9 and 89.2 ps), so the finding is open again.
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -241,13 +245,14 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
 checks come from the flow's runs. Both levels now have a final netlist and
-GDS, built by ``make signoff`` (R19 to R22) and, for the top, by the same
-recipes run by hand (R27, R29, R30). On the final netlists the scan shift
-and reset simulations pass and the chains trace as reported (R21, R22, R27,
-R30), the BIST simulation passes (R22, R27, R30), and hold buffers take
-3.28% of the slice's cell area and 4.65% of the top's (R30, under the 8%
-budget; R22: 6.30%). The slice is signed off on its R31 layout. The top's
-timing (setup -13.3 ps on two endpoints at SS, hold met) is open (R30).
-DR-15 is closed by the slice's IR drop on its R31 layout (0.35%) and the
-top's (1.59%, R30), DR-14 by R29's skew (whole chip 86.3 ps at SS, slice
-clock pins within 11.9 ps) and DR-10 by R22's timing of ``tdo``.
+GDS, built by ``make signoff`` (R19 to R22, and R32 for the top on the
+R31 slice) and, for the top, by the same recipes run by hand (R27, R29,
+R30). On the final netlists the scan shift and reset simulations pass and
+the chains trace as reported (R21, R22, R27, R30, R32), the BIST simulation
+passes (R22, R27, R30), and hold buffers take 2.77% of the slice's cell
+area and 5.25% of the top's (R32, under the 8% budget; R22: 6.30%). The
+slice is signed off on its R31 layout. The top's timing (setup -2.3 ps on
+five endpoints at SS, hold -17.1 ps at FF on one scan stitch) is open
+(R32). DR-15 is closed by the slice's IR drop on its R31 layout (0.35%)
+and the top's (1.60%, R32), and DR-10 by R22's timing of ``tdo``. DR-14,
+closed by R29's skew, is open again on R32's row taps.

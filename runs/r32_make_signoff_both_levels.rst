@@ -146,9 +146,10 @@ R33 tries an ECO step against both, and a finer trim of the slice tree.
                            top utilization 85.7% of the core with the slices
     check-chains     PASS  8 top chains of 622 and 623 flops, 16 channels of 3,152 to 3,160
     scan-sim-final   PASS  every chain of both levels shifts (24 chains, 3,418 cycles)
+    reset-sim-final  PASS  no control output unknown after reset, 1,451 ns simulated
 
-reset-sim-final and bist-sim-final had not finished when this record was
-written; the README names their result.
+bist-sim-final had not finished when this record was written; the README
+names its result.
 
 6. What changed against R30
 ===========================

@@ -69,7 +69,7 @@ typical-only SRAM views, so every such figure is an estimate.
 | Top routing | no overflow, no DRC marker | 1,526 cells of global-route overflow; 43 router violations after the route stage and 2 after the ECO, both against the ECO's own M6 strips, which are removed before the database is written; sign-off finds no routing violation, no LVS short and no judged DRC marker (R30: the same) | R32 |
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R32, `make check-chains scan-sim-final` |
 | BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R27, R30, `make bist-sim-final` |
-| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R27, R30, `make reset-sim-final` |
+| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R32, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 100% of 30 and 100% of 20, top 96.7% of 30 and 100% of 20 | R28, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
 | IR drop | 0.5% in a slice, 1.9% at the top | slice 0.33% on VDD and 0.35% on VSS (R19: 0.72% and 0.61%); top 1.60% from the bumps (R30: 1.59%; R17: 15.9%); sign-off `ir` passes at both levels | R31, R32 |
