@@ -147,9 +147,10 @@ R33 tries an ECO step against both, and a finer trim of the slice tree.
     check-chains     PASS  8 top chains of 622 and 623 flops, 16 channels of 3,152 to 3,160
     scan-sim-final   PASS  every chain of both levels shifts (24 chains, 3,418 cycles)
     reset-sim-final  PASS  no control output unknown after reset, 1,451 ns simulated
+    bist-sim-final   PASS  March C- on all 72 macros, done after 2,773 clk cycles, 5.550 us simulated
 
-bist-sim-final had not finished when this record was written; the README
-names its result.
+``signoff-own`` therefore ends with ``failed: checks`` (check-flat-sta and
+check-skew).
 
 6. What changed against R30
 ===========================

@@ -68,7 +68,7 @@ typical-only SRAM views, so every such figure is an estimate.
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged, LVS clean | R31 |
 | Top routing | no overflow, no DRC marker | 1,526 cells of global-route overflow; 43 router violations after the route stage and 2 after the ECO, both against the ECO's own M6 strips, which are removed before the database is written; sign-off finds no routing violation, no LVS short and no judged DRC marker (R30: the same) | R32 |
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R32, `make check-chains scan-sim-final` |
-| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R27, R30, `make bist-sim-final` |
+| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R32, `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R32, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 100% of 30 and 100% of 20, top 96.7% of 30 and 100% of 20 | R28, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
@@ -122,9 +122,9 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 23 min 55 s on a
-clean clone of commit `3924b18`, beside the sign-off and own checks of a
-top build (17 min 3 s on `339dfaf` beside simulations only).
+levels, and the floorplan checks of both levels. It took 24 min 14 s on a
+clean clone of commit `6a7262c`, beside a top ECO (17 min 3 s on `339dfaf`
+beside simulations only).
 
 ## Sign-off
 
