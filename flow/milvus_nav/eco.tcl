@@ -93,6 +93,18 @@ foreach inst [$block getInsts] {
 # most with the reroute. The tree's cells are fixed and are freed only for
 # the trial. The buffer's nets
 # are routed again with the ECO's other changes.
+# A late row on a branch is not reached by the branches' trim. On the
+# first make-built top on R31's slice views the router took branch0's wire
+# to row 1 17 um west of the spine and back over four layers, and rows 0
+# to 3 reached their slices at 271.4, 299.1, 262.1 and 260.5 ps at SS:
+# 38.9 ps of spread, of which the branches' trim took back 7.5 ps. Weaker
+# row buffers there delay their own row by up to 19 ps at SS and 10 ps at
+# FF, and none of them alone narrows the spread, since the others stay
+# early. So after the branches, each row buffer and then each slice's leaf
+# buffer takes the weaker cell of its family that brings its slices
+# nearest the latest slice clock pin at both corners (the larger of the two
+# gaps), with its net's slew within the clock-pin limit; a level whose
+# choices do not narrow the spread is taken back.
 set eco_tap_gain_ps   2.0
 set eco_tap_near_ps   1.0
 set eco_tap_slew_ps  60.0
@@ -176,6 +188,104 @@ foreach branch {slice_clk_branch0 slice_clk_branch1} {
     replace_cell $inst $chosen
     $db_inst setDoNotTouch $fixed
     puts [format "ECO: %-20s %-22s -> %-22s" $branch $kept $chosen]
+}
+proc eco_tap_arrivals {slices} {
+    sta::worst_slack_cmd max
+    set result {}
+    foreach name $slices {
+        set vertex [lindex [[get_pins $name/clk] vertices] 0]
+        set arrival [::clock_arrival::at_vertex $vertex rise]
+        dict set result $name [list [sta::time_sta_ui [dict get $arrival clk slow]] \
+                                    [sta::time_sta_ui [dict get $arrival clk fast]]]
+    }
+    return $result
+}
+
+# Slices below a buffer of the slice tree
+proc eco_tap_slices_below {db_inst} {
+    set found {}
+    foreach iterm [[[$db_inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] eq $::slice_master} {
+            lappend found [$load getName]
+        } elseif {[string match slice_clk_* [$load getName]]} {
+            lappend found {*}[eco_tap_slices_below $load]
+        }
+    }
+    return $found
+}
+
+proc eco_tap_gap {slices target} {
+    set arrivals [eco_tap_arrivals $slices]
+    set gap 0.0
+    foreach name $slices {
+        foreach corner {0 1} {
+            set gap [expr {max($gap, abs([lindex $target $corner] - [lindex [dict get $arrivals $name] $corner]))}]
+        }
+    }
+    return $gap
+}
+
+foreach level {row leaf} {
+    set level_start [eco_tap_spread $tap_slices]
+    set arrivals [eco_tap_arrivals $tap_slices]
+    set target [list 0.0 0.0]
+    dict for {name pair} $arrivals {
+        set target [list [expr {max([lindex $target 0], [lindex $pair 0])}] \
+                         [expr {max([lindex $target 1], [lindex $pair 1])}]]
+    }
+    set level_changes {}
+    foreach db_inst [$block getInsts] {
+        if {![string match slice_clk_${level}* [$db_inst getName]]} {
+            continue
+        }
+        set inst [get_cells [$db_inst getName]]
+        set below [eco_tap_slices_below $db_inst]
+        set kept [[$db_inst getMaster] getName]
+        set chosen $kept
+        set best_gap [eco_tap_gap $below $target]
+        set fixed [$db_inst isDoNotTouch]
+        $db_inst setDoNotTouch 0
+        foreach cell [eco_weaker_cells $kept] {
+            replace_cell $inst $cell
+            set slew 0.0
+            foreach iterm [[[$db_inst findITerm Y] getNet] getITerms] {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+            if {$slew > $eco_tap_slew_ps} {
+                continue
+            }
+            set gap [eco_tap_gap $below $target]
+            if {$gap < $best_gap - $eco_tap_near_ps} {
+                set best_gap $gap
+                set chosen $cell
+            }
+        }
+        replace_cell $inst $chosen
+        $db_inst setDoNotTouch $fixed
+        if {$chosen ne $kept} {
+            lappend level_changes $inst $kept
+        }
+        puts [format "ECO: %-24s %-22s -> %-22s gap %.1f ps to the latest pin" [$db_inst getName] \
+                  $kept $chosen $best_gap]
+    }
+    set level_end [eco_tap_spread $tap_slices]
+    if {$level_end > $level_start - $eco_tap_gain_ps} {
+        foreach {inst kept} $level_changes {
+            set db_inst [sta::sta_to_db_inst $inst]
+            set fixed [$db_inst isDoNotTouch]
+            $db_inst setDoNotTouch 0
+            replace_cell $inst $kept
+            $db_inst setDoNotTouch $fixed
+        }
+        puts [format "ECO: %s buffers give %.1f ps against %.1f ps and are taken back" $level $level_end $level_start]
+    } else {
+        puts [format "ECO: %s buffers bring the spread from %.1f to %.1f ps" $level $level_start $level_end]
+    }
 }
 puts [format "ECO: slice clock pins spread %.1f ps before, %.1f ps after (worse corner)" \
           $tap_start [eco_tap_spread $tap_slices]]
@@ -379,6 +489,193 @@ set_case_analysis 0 [get_ports scan_en]
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
+
+# ----------------------------------------------------------------------------
+# Clock leaf nets
+# ----------------------------------------------------------------------------
+
+# The tree builder's net repair puts wire buffers on long leaf nets, and the
+# tree stage's move of its buffers to their loads does not take them along.
+# On the first make-built top on R31's slice views, wire9549 stood at
+# (392.4, 172.0) um and its 11 registers at 309 to 349 um, and the leaf
+# buffer above it had followed it east, since the wire buffer was its only
+# load: 96.9 ps of clock-pin slew at TT, 53 pins over 60 ps. Other leaf nets
+# reach two groups of registers 80 um apart (clknet_leaf_44_clk_regs,
+# delaynet_9_clk). Each clock net whose worst register or clock-gate pin is
+# over eco_clock_limit_ps at SS on the extracted route (a superset of the
+# nets over 50 ps at TT there) has its loads split into groups no wider than
+# eco_clock_span_um, at the widest gap along the longer side. Its driver goes
+# to the largest group's centroid if that is more than eco_clock_move_um
+# away, and each other group gets a copy of the driver at its centroid, fed
+# from the driver's input net. The cells are legalized and their nets routed
+# again with the ECO's other changes. Like the port buffers, the copies are
+# made after the timing repair, since the resizer stops with EST-0104 on
+# cells that it did not make, so the repair does not see this step, and
+# these registers' new clock arrivals are judged only at sign-off.
+set eco_clock_limit_ps 60.0
+set eco_clock_span_um  40.0
+set eco_clock_move_um  20.0
+
+proc eco_clock_is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match HB* $master] ||
+                  [string match INV* $master]}]
+}
+
+# Loads {iterm x y} split at the widest gap along the longer side until no
+# group is wider than span_dbu
+proc eco_clock_groups {loads span_dbu} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || max($dx, $dy) <= $span_dbu} {
+        return [list $loads]
+    }
+    set index [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set widest 0
+    set cut 1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    return [concat [eco_clock_groups [lrange $sorted 0 [expr {$cut - 1}]] $span_dbu] \
+                   [eco_clock_groups [lrange $sorted $cut end] $span_dbu]]
+}
+
+proc eco_clock_centroid {group} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    return [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
+}
+
+# A point on a slice (with its halo and a micron) goes to the nearest edge.
+set eco_clock_slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        lappend eco_clock_slices [$inst getBBox]
+    }
+}
+proc eco_clock_off_slices {x y} {
+    set halo [ord::microns_to_dbu [expr {$::fp_slice_halo + 1.0}]]
+    foreach box $::eco_clock_slices {
+        set x1 [expr {[$box xMin] - $halo}]
+        set y1 [expr {[$box yMin] - $halo}]
+        set x2 [expr {[$box xMax] + $halo}]
+        set y2 [expr {[$box yMax] + $halo}]
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            set best {}
+            foreach point [list [list $x1 $y] [list $x2 $y] [list $x $y1] [list $x $y2]] {
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$best eq "" || $distance < [lindex $best 2]} {
+                    set best [list {*}$point $distance]
+                }
+            }
+            return [lrange $best 0 1]
+        }
+    }
+    return [list $x $y]
+}
+
+set span_dbu [ord::microns_to_dbu $eco_clock_span_um]
+set move_dbu [ord::microns_to_dbu $eco_clock_move_um]
+set clock_work {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]] || [$driver_inst isDoNotTouch] ||
+        [$driver_inst getPlacementStatus] ni {PLACED FIRM}} {
+        continue
+    }
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                   [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {![eco_clock_is_buffer [$iterm getInst]]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    if {$worst > $eco_clock_limit_ps} {
+        lappend clock_work [list $net $driver $loads $worst]
+    }
+}
+set clock_moved 0
+set clock_copies 0
+set copy_index 0
+foreach item $clock_work {
+    lassign $item net driver loads worst
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set input_net [[$driver_inst findITerm A] getNet]
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} \
+                    [eco_clock_groups $loads $span_dbu]]
+    lassign [$driver_inst getLocation] from_x from_y
+    puts [format "ECO: clock net %-40s %-20s %6.1f ps, %3d loads, %d groups" [$net getName] \
+              [$master getName] $worst [llength $loads] [llength $groups]]
+    set first 1
+    foreach group $groups {
+        lassign [eco_clock_off_slices {*}[eco_clock_centroid $group]] centre_x centre_y
+        set x [expr {$centre_x - [$master getWidth] / 2}]
+        set y [expr {$centre_y - [$master getHeight] / 2}]
+        if {$first} {
+            set first 0
+            if {abs($x - $from_x) + abs($y - $from_y) > $move_dbu} {
+                $driver_inst setPlacementStatus PLACED
+                $driver_inst setLocation $x $y
+                incr clock_moved
+                puts [format "ECO:     %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %d loads" \
+                          [$driver_inst getName] [ord::dbu_to_microns $from_x] \
+                          [ord::dbu_to_microns $from_y] [ord::dbu_to_microns $x] \
+                          [ord::dbu_to_microns $y] [llength $group]]
+            }
+            continue
+        }
+        while {[$block findInst clkbuf_eco_$copy_index] ne "NULL" ||
+               [$block findNet clknet_eco_$copy_index] ne "NULL"} {
+            incr copy_index
+        }
+        set inst [odb::dbInst_create $block $master clkbuf_eco_$copy_index]
+        set new_net [odb::dbNet_create $block clknet_eco_$copy_index]
+        $new_net setSigType CLOCK
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $input_net
+        [$inst findITerm Y] connect $new_net
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        incr clock_copies
+        puts [format "ECO:     %s copied as %s at (%.1f, %.1f) um, %d loads" \
+                  [$driver_inst getName] [$inst getName] [ord::dbu_to_microns $x] \
+                  [ord::dbu_to_microns $y] [llength $group]]
+    }
+}
+puts "ECO: [llength $clock_work] clock nets over $eco_clock_limit_ps ps at SS, $clock_moved drivers moved, $clock_copies copies"
 
 # ----------------------------------------------------------------------------
 # Port buffers
