@@ -456,9 +456,15 @@ read_constraints
 # repair. R20's ECO put a hold buffer on one load of the flag merge's reset
 # net (71 x 28 um between its pins), rerouted the whole net through the
 # middle of the spine, and its 81 fF on an x1 flop cost 475 ps of setup.
+# A net with a load short of the hold margin is not held, since the hold
+# repair cannot buffer a held net: in R32 the scan stitch from
+# u_flag_merge.entry[1606]_reg to u_quote_in.credit[3][3]_reg/SI, a long net
+# with 483 ps of setup slack, stayed at -17.0 ps of hold (RSZ-0064) and
+# missed by 17.1 ps at FF at sign-off.
 set eco_keep_span_um  100.0
 set eco_keep_slack_ps 50.0
 set long_nets 0
+set long_hold_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
         continue
@@ -471,14 +477,20 @@ foreach net [$block getNets] {
     if {$driver eq "NULL"} {
         continue
     }
-    set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set slack [get_property $driver_pin slack_max]
+    set hold_slack [get_property $driver_pin slack_min]
+    if {$hold_slack ne "" && $hold_slack < $eco_hold_margin} {
+        incr long_hold_nets
+        continue
+    }
     if {$slack ne "" && $slack > $eco_keep_slack_ps} {
         $net setDoNotTouch 1
         lappend held_nets $net
         incr long_nets
     }
 }
-puts "ECO: [llength $held_nets] nets held, $long_nets of them long"
+puts "ECO: [llength $held_nets] nets held, $long_nets of them long; $long_hold_nets long nets short of the hold margin are not held"
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
