@@ -398,8 +398,12 @@ proc eco_upsize_drivers {slew_target rounds} {
             }
             set inst [get_cells -of_objects $driver]
             set db_inst [sta::sta_to_db_inst $inst]
-            if {[$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock] ||
-                [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            if {[[$db_inst getMaster] isBlock] && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+                dict set ::eco_block_driven [[sta::sta_to_db_net $net] getName] [$db_inst getName]
+                puts "ECO: [get_full_name $net] is driven by a slice and gets a buffer at its pin below"
+                continue
+            }
+            if {[$db_inst isDoNotTouch] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
                 puts "ECO: [get_full_name $net] is a clock net or has a fixed driver and is left"
                 continue
             }
@@ -448,6 +452,7 @@ proc eco_upsize_drivers {slew_target rounds} {
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 set eco_wire_bound {}
+set eco_block_driven {}
 set eco_upsized [eco_upsize_drivers $eco_slew_target_ps 3]
 puts "ECO: [dict size $eco_upsized] drivers upsized for slew or load"
 read_constraints
@@ -751,6 +756,54 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 puts "ECO: $port_buffers port buffers"
+
+# ----------------------------------------------------------------------------
+# Slice output buffers
+# ----------------------------------------------------------------------------
+
+# A slice's output pin cannot be resized, and placement may put its loads
+# far from it: in R32 fl_data[218] ran from u_slice2's pin at
+# (304.5, 232.8) um to its one load at (241.5, 171.9) um (513.4 ps at SS),
+# and fl_valid[4] from u_slice4's pin 85 um to seven loads (345.1 ps). Each
+# slice-driven net over its slew limit in the upsizing above gets a BUFx6f
+# beside the pin, just off the slice, that takes over every load. Like the
+# port buffers, the cells are made after the last repair.
+set slice_output_buffers 0
+dict for {net_name inst_name} $eco_block_driven {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "eco: slice-driven net $net_name is not found"
+    }
+    set pin_iterm [$net getFirstOutput]
+    if {$pin_iterm eq "NULL" || [[$pin_iterm getInst] getName] ne $inst_name} {
+        error "eco: $net_name is no longer driven by $inst_name"
+    }
+    set pin_name "$inst_name/[[$pin_iterm getMTerm] getName]"
+    lassign [$pin_iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+        error "eco: $pin_name has no shape to place a buffer at"
+    }
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    lassign [eco_clock_off_slices $pin_x $pin_y] x y
+    set name [string trimright slice_buffer_[regsub -all {[^A-Za-z0-9]+} [$net getName] _] _]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $pin_iterm} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $buffer_net
+    puts [format "ECO: %s from %s gets %s at (%.1f, %.1f) um" [$net getName] $pin_name $name \
+              [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr slice_output_buffers
+}
+puts "ECO: $slice_output_buffers slice output buffers"
 
 # ----------------------------------------------------------------------------
 # Wire-bound drivers
