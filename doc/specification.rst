@@ -929,6 +929,13 @@ stay 112 nm clear of it (R30). Every input port meets a buffer first.
 Placement buffers the ports, and the ECO adds a buffer at each port that
 the scan stitch wires after placement (``scan_in[16]`` to ``scan_in[23]``)
 or ties to logic beside the port (``scan_en``, ``test_mode``) (R30).
+A slice's output pin cannot be resized, and placement may put its loads
+far from it: in R32 ``fl_data[218]`` ran 125 um from ``u_slice2``'s pin to its
+one load (513.4 ps of slew at SS). The ECO therefore gives each slice-driven
+net over its slew limit a BUFx6f beside the pin that takes over its loads.
+The ECO keeps the wires of long nets with setup slack to spare, except
+those with a load short of the hold margin, since a held net cannot take a
+hold buffer: in R32 a held scan stitch missed hold by 17.1 ps at FF.
 
 11.2 Slice
 ----------
