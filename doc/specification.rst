@@ -1021,6 +1021,25 @@ slice clock pins within 1 ps of their nearest spread on the extracted
 route, with its net's slew within 60 ps. In R29 the lower branch took a
 BUFx12, and the pins lie within 11.9 ps at SS and 15.0 ps at FF, the whole
 chip's registers within 86.3 and 75.7 ps.
+On the first top built by ``make signoff`` on the R31 slice (R32) the
+router took the lower branch's wire to row 1 17 um west of the spine and
+back over four layers, and the slice clock pins spread 38.9 ps at SS on the
+extracted route, 31.4 ps after the branches' trim. The ECO therefore also
+gives each row buffer, and then each slice's leaf buffer, the weaker cell of
+its family that brings its slices nearest the latest slice clock pin at
+both corners, and takes a level back when it does not narrow the spread
+(on R32's route: 22.8 ps, the rows' cells taken and the leaves' taken back).
+The tree builder's net repair puts wire buffers on long leaf nets, and the
+tree stage's move of its buffers to their loads leaves them where they
+were. In R32 the wire buffers of the flag merge's gated trees stood 50 to
+70 um east of their registers, and the leaf buffers above them had
+followed them there: 53 register clock pins were over 60 ps at TT on the
+extracted route, up to 133.7 ps. The ECO therefore takes each clock net
+whose register or gate pins are over 60 ps at SS, splits its loads into
+groups no wider than 40 um at the widest gap along the longer side, moves
+the driver to the largest group's centre when that is more than 20 um away
+and gives every other group a copy of the driver at its centre, fed from
+the driver's input net (R32's route: 12 nets, 9 drivers moved, 6 copies).
 ``pclk`` and ``tck`` have small trees of their own at the top edge.
 
 Inside the slice, the tree builder's tree is changed in two ways. Each macro
