@@ -90,7 +90,7 @@ Router violations by round::
     R33   3096  677  545  202  175  166  146  129  129  112   42   40   40   (rounds 0 to 12)
     R32   2176  438  409  168  139  137  124  107  100  100   75   58   34   (rounds 0 to 12)
 
-R32's count went on to 2 by round 20. R33's stood at 40 after round 12,
+R32's count went on to 2 by round 22 and stayed there. R33's stood at 40 after round 12,
 with round 13 running, when this record was written.
 
 4. Next
