@@ -249,7 +249,7 @@ GDS, built by ``make signoff`` (R19 to R22, and R32 for the top on the
 R31 slice) and, for the top, by the same recipes run by hand (R27, R29,
 R30). On the final netlists the scan shift and reset simulations pass and
 the chains trace as reported (R21, R22, R27, R30, R32), the BIST simulation
-passes (R22, R27, R30), and hold buffers take 2.77% of the slice's cell
+passes (R22, R27, R30, R32), and hold buffers take 2.77% of the slice's cell
 area and 5.25% of the top's (R32, under the 8% budget; R22: 6.30%). The
 slice is signed off on its R31 layout. The top's timing (setup -2.3 ps on
 five endpoints at SS, hold -17.1 ps at FF on one scan stitch) is open
