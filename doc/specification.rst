@@ -1035,18 +1035,20 @@ extracted route, 31.4 ps after the branches' trim. The ECO therefore also
 gives each row buffer, and then each slice's leaf buffer, the weaker cell of
 its family that brings its slices nearest the latest slice clock pin at
 both corners, and takes a level back when it does not narrow the spread
-(on R32's route: 22.8 ps, the rows' cells taken and the leaves' taken back).
+(on R32's route: 22.8 ps in the ECO's estimate, the rows' cells taken and
+the leaves' taken back; 7.2 ps at SS and 21.1 ps at FF after the reroute,
+R33).
 The tree builder's net repair puts wire buffers on long leaf nets, and the
 tree stage's move of its buffers to their loads leaves them where they
 were. In R32 the wire buffers of the flag merge's gated trees stood 50 to
 70 um east of their registers, and the leaf buffers above them had
-followed them there: 53 register clock pins were over 60 ps at TT on the
-extracted route, up to 133.7 ps. The ECO therefore takes each clock net
-whose register or gate pins are over 60 ps at SS, splits its loads into
-groups no wider than 40 um at the widest gap along the longer side, moves
-the driver to the largest group's centre when that is more than 20 um away
-and gives every other group a copy of the driver at its centre, fed from
-the driver's input net (R32's route: 12 nets, 9 drivers moved, 6 copies).
+followed them there: 59 clock pins were over 60 ps at TT, up to 133.8 ps.
+Moving each such driver back to its registers and giving far groups of
+registers a copy of the driver clears every clock-pin slew miss (R33), but
+made after the ECO's timing repair it left 106 hold misses at FF (up to
+33.9 ps) and a whole-chip spread of 103.6 ps, since the repair never saw
+the new clock. The step is therefore to run before the ECO, with a reroute
+and extraction of its own, and is not yet in the flow.
 ``pclk`` and ``tck`` have small trees of their own at the top edge.
 
 Inside the slice, the tree builder's tree is changed in two ways. Each macro

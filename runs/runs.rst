@@ -45,7 +45,7 @@ R29   top ECO, slice tree branches trimmed   sign-off    -17.1     -35.6       +
 R30   top ECO, port buffers and M6 strips    sign-off    -13.3     -17.3       +3.3        1,522   2      3,386          r30_top_eco_ports_strips
 R31   slice tree for its sign-off items      sign-off    +3.9      0           +5.8        0       0      8,618          r31_slice_signoff_items
 R32   make signoff, top on the R31 slice     sign-off    -2.3      -4.7        -17.1       1,526   2      3,409          r32_make_signoff_both_levels
-R33   top ECO trial, clock leaves, rows     stopped     -         -           -           1,526   40     -              r33_top_eco_clock_leaves_trial
+R33   top ECO trial, clock leaves, rows     sign-off    -23.9     -93.3       -33.9       1,526   2      -              r33_top_eco_clock_leaves_trial
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -80,5 +80,6 @@ merged flow, in the main checkout, on R31's slice. Its figures are
 sign-off's (TNS at SS, hold at FF), and its DRC count is the router's after
 the ECO, both markers against the ECO's own M6 strips.
 R33 is R32's route with the ECO run again on branch ``s32``, merged with its
-record; the session's end stopped its router in round 13, and its DRC count
-is the router's after round 12.
+record; its figures are a partial sign-off's (routing, lvs, slack, clocks,
+electrical, ir, power, levels), and its clock-leaf step is taken out of
+the flow again.

@@ -508,193 +508,6 @@ foreach net $held_nets {
 }
 
 # ----------------------------------------------------------------------------
-# Clock leaf nets
-# ----------------------------------------------------------------------------
-
-# The tree builder's net repair puts wire buffers on long leaf nets, and the
-# tree stage's move of its buffers to their loads does not take them along.
-# On the first make-built top on R31's slice views, wire9549 stood at
-# (392.4, 172.0) um and its 11 registers at 309 to 349 um, and the leaf
-# buffer above it had followed it east, since the wire buffer was its only
-# load: 96.9 ps of clock-pin slew at TT, 53 pins over 60 ps. Other leaf nets
-# reach two groups of registers 80 um apart (clknet_leaf_44_clk_regs,
-# delaynet_9_clk). Each clock net whose worst register or clock-gate pin is
-# over eco_clock_limit_ps at SS on the extracted route (a superset of the
-# nets over 50 ps at TT there) has its loads split into groups no wider than
-# eco_clock_span_um, at the widest gap along the longer side. Its driver goes
-# to the largest group's centroid if that is more than eco_clock_move_um
-# away, and each other group gets a copy of the driver at its centroid, fed
-# from the driver's input net. The cells are legalized and their nets routed
-# again with the ECO's other changes. Like the port buffers, the copies are
-# made after the timing repair, since the resizer stops with EST-0104 on
-# cells that it did not make, so the repair does not see this step, and
-# these registers' new clock arrivals are judged only at sign-off.
-set eco_clock_limit_ps 60.0
-set eco_clock_span_um  40.0
-set eco_clock_move_um  20.0
-
-proc eco_clock_is_buffer {inst} {
-    set master [[$inst getMaster] getName]
-    return [expr {[string match BUF* $master] || [string match HB* $master] ||
-                  [string match INV* $master]}]
-}
-
-# Loads {iterm x y} split at the widest gap along the longer side until no
-# group is wider than span_dbu
-proc eco_clock_groups {loads span_dbu} {
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] < 2 || max($dx, $dy) <= $span_dbu} {
-        return [list $loads]
-    }
-    set index [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -integer -index $index $loads]
-    set widest 0
-    set cut 1
-    for {set i 1} {$i < [llength $sorted]} {incr i} {
-        set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $i
-        }
-    }
-    return [concat [eco_clock_groups [lrange $sorted 0 [expr {$cut - 1}]] $span_dbu] \
-                   [eco_clock_groups [lrange $sorted $cut end] $span_dbu]]
-}
-
-proc eco_clock_centroid {group} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $group {
-        set sum_x [expr {$sum_x + [lindex $load 1]}]
-        set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
-    return [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
-}
-
-# A point on a slice (with its halo and a micron) goes to the nearest edge.
-set eco_clock_slices {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $slice_master} {
-        lappend eco_clock_slices [$inst getBBox]
-    }
-}
-proc eco_clock_off_slices {x y} {
-    set halo [ord::microns_to_dbu [expr {$::fp_slice_halo + 1.0}]]
-    foreach box $::eco_clock_slices {
-        set x1 [expr {[$box xMin] - $halo}]
-        set y1 [expr {[$box yMin] - $halo}]
-        set x2 [expr {[$box xMax] + $halo}]
-        set y2 [expr {[$box yMax] + $halo}]
-        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-            set best {}
-            foreach point [list [list $x1 $y] [list $x2 $y] [list $x $y1] [list $x $y2]] {
-                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-                if {$best eq "" || $distance < [lindex $best 2]} {
-                    set best [list {*}$point $distance]
-                }
-            }
-            return [lrange $best 0 1]
-        }
-    }
-    return [list $x $y]
-}
-
-set span_dbu [ord::microns_to_dbu $eco_clock_span_um]
-set move_dbu [ord::microns_to_dbu $eco_clock_move_um]
-set clock_work {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set driver_inst [$driver getInst]
-    if {![string match BUF* [[$driver_inst getMaster] getName]] || [$driver_inst isDoNotTouch] ||
-        [$driver_inst getPlacementStatus] ni {PLACED FIRM}} {
-        continue
-    }
-    set worst 0.0
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver} {
-            continue
-        }
-        set box [[$iterm getInst] getBBox]
-        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                   [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {![eco_clock_is_buffer [$iterm getInst]]} {
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-            }
-        }
-    }
-    if {$worst > $eco_clock_limit_ps} {
-        lappend clock_work [list $net $driver $loads $worst]
-    }
-}
-set clock_moved 0
-set clock_copies 0
-set copy_index 0
-foreach item $clock_work {
-    lassign $item net driver loads worst
-    set driver_inst [$driver getInst]
-    set master [$driver_inst getMaster]
-    set input_net [[$driver_inst findITerm A] getNet]
-    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} \
-                    [eco_clock_groups $loads $span_dbu]]
-    lassign [$driver_inst getLocation] from_x from_y
-    puts [format "ECO: clock net %-40s %-20s %6.1f ps, %3d loads, %d groups" [$net getName] \
-              [$master getName] $worst [llength $loads] [llength $groups]]
-    set first 1
-    foreach group $groups {
-        lassign [eco_clock_off_slices {*}[eco_clock_centroid $group]] centre_x centre_y
-        set x [expr {$centre_x - [$master getWidth] / 2}]
-        set y [expr {$centre_y - [$master getHeight] / 2}]
-        if {$first} {
-            set first 0
-            if {abs($x - $from_x) + abs($y - $from_y) > $move_dbu} {
-                $driver_inst setPlacementStatus PLACED
-                $driver_inst setLocation $x $y
-                incr clock_moved
-                puts [format "ECO:     %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %d loads" \
-                          [$driver_inst getName] [ord::dbu_to_microns $from_x] \
-                          [ord::dbu_to_microns $from_y] [ord::dbu_to_microns $x] \
-                          [ord::dbu_to_microns $y] [llength $group]]
-            }
-            continue
-        }
-        while {[$block findInst clkbuf_eco_$copy_index] ne "NULL" ||
-               [$block findNet clknet_eco_$copy_index] ne "NULL"} {
-            incr copy_index
-        }
-        set inst [odb::dbInst_create $block $master clkbuf_eco_$copy_index]
-        set new_net [odb::dbNet_create $block clknet_eco_$copy_index]
-        $new_net setSigType CLOCK
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $input_net
-        [$inst findITerm Y] connect $new_net
-        foreach load $group {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $new_net
-        }
-        incr clock_copies
-        puts [format "ECO:     %s copied as %s at (%.1f, %.1f) um, %d loads" \
-                  [$driver_inst getName] [$inst getName] [ord::dbu_to_microns $x] \
-                  [ord::dbu_to_microns $y] [llength $group]]
-    }
-}
-puts "ECO: [llength $clock_work] clock nets over $eco_clock_limit_ps ps at SS, $clock_moved drivers moved, $clock_copies copies"
-
-# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -768,6 +581,34 @@ puts "ECO: $port_buffers port buffers"
 # slice-driven net over its slew limit in the upsizing above gets a BUFx6f
 # beside the pin, just off the slice, that takes over every load. Like the
 # port buffers, the cells are made after the last repair.
+# A point on a slice (with its halo and a micron) goes to the nearest edge.
+set eco_slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        lappend eco_slice_boxes [$inst getBBox]
+    }
+}
+proc eco_off_slices {x y} {
+    set halo [ord::microns_to_dbu [expr {$::fp_slice_halo + 1.0}]]
+    foreach box $::eco_slice_boxes {
+        set x1 [expr {[$box xMin] - $halo}]
+        set y1 [expr {[$box yMin] - $halo}]
+        set x2 [expr {[$box xMax] + $halo}]
+        set y2 [expr {[$box yMax] + $halo}]
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            set best {}
+            foreach point [list [list $x1 $y] [list $x2 $y] [list $x $y1] [list $x $y2]] {
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$best eq "" || $distance < [lindex $best 2]} {
+                    set best [list {*}$point $distance]
+                }
+            }
+            return [lrange $best 0 1]
+        }
+    }
+    return [list $x $y]
+}
+
 set slice_output_buffers 0
 dict for {net_name inst_name} $eco_block_driven {
     set net [$block findNet $net_name]
@@ -784,7 +625,7 @@ dict for {net_name inst_name} $eco_block_driven {
         error "eco: $pin_name has no shape to place a buffer at"
     }
     set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-    lassign [eco_clock_off_slices $pin_x $pin_y] x y
+    lassign [eco_off_slices $pin_x $pin_y] x y
     set name [string trimright slice_buffer_[regsub -all {[^A-Za-z0-9]+} [$net getName] _] _]
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]

@@ -90,15 +90,17 @@ Each is a row of `signoff/pending` with its figure.
 - Top clocks: 59 clock pins over 60 ps at TT, worst 133.8 ps. The tree
   builder's wire buffers on the flag merge's gated leaves stand 50 to 70 um
   from their registers, and some leaf nets reach two groups of registers
-  80 um apart. The ECO now moves those drivers back and splits the far
-  groups; on R32's route that step moves 9 drivers and makes 6 copies, and
-  its trial (R33) did not finish (R32, R33).
+  80 um apart. Moving those drivers back and splitting the far groups in
+  the ECO cleared every clock-pin miss in R33, but after the timing repair
+  it left 106 hold misses at FF (up to 33.9 ps) and a whole-chip spread of
+  103.6 ps, so the step is out of the flow until it runs before the ECO
+  with a reroute of its own (R32, R33).
 - Row taps (`make check-skew`): the slice clock pins lie 27.9 ps apart at SS
   and 30.3 ps at FF against 20 ps. The router detoured the slice tree's
   lower branch wire to row 1 over the slice. The ECO now also trims the
-  rows, which brings the spread on R32's route from 31.4 to 22.8 ps in
-  its own estimate: a weaker cell adds half as much delay at FF as at SS,
-  while row 1's lateness is the wire's (R32, R33).
+  rows: in R33 the pins lie within 7.2 ps at SS but 21.1 ps at FF, since a
+  weaker cell adds half as much delay at FF as at SS, while row 1's
+  lateness is the wire's (R32, R33).
 - Top electrical: slew over 320 ps on the loads of two slice output nets,
   `fl_data[218]` (513.4 ps) and `fl_valid[4]` (345.1 ps), which the ECO
   cannot mend with a stronger driver, and on `fl_ready[1]` (320.3 ps),
@@ -145,13 +147,10 @@ Each level is repaired after routing by an ECO stage on extracted
 parasitics; the top's mends slew and load misses with a stronger driver of
 the same family, never a new buffer, and it buffers every signal port
 that meets anything but a single buffer and every slice output net over
-its slew limit. It also moves clock leaf drivers that stand far from
-their registers back to them and splits leaf nets that reach far groups,
-trims the slice tree's branches and rows toward the latest slice clock
-pin, and holds no long net whose load is short of the hold margin. These
-last four steps (and the slice output buffers) came after R32 and have not
-finished a full ECO yet: R33 ran the first two up to the router's round 13
-when the session ended. The top is also repaired on its global route's parasitics before
+its slew limit. It also trims the slice tree's branches and rows toward
+the latest slice clock pin, and holds no long net whose load is short of
+the hold margin. The row trim ran in R33; the slice output buffers and the
+hold exception came after R32 and have not finished a full ECO yet. The top is also repaired on its global route's parasitics before
 the detailed route, and its ECO keeps the wires of the clock nets and of
 long nets with setup slack to spare. The top is built against the routed slice's views (`build/nav_slice/views`); the
 slice's clock-tree-stage views (`TOP_SLICE_VIEWS=build/nav_slice/views_cts`)
