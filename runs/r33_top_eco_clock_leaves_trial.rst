@@ -140,3 +140,5 @@ margin, and a buffer at a slice's output pin whose net is over its slew
 limit. A probe of the ECO up to its reroute on R32's route, with the
 clock-leaf step taken out, picks the same two slice output nets and
 releases only the stitch from holding.
+
+The layout picture is ``runs/img/milvus_nav_final_r33.png``.
