@@ -1037,7 +1037,7 @@ its family that brings its slices nearest the latest slice clock pin at
 both corners, and takes a level back when it does not narrow the spread
 (on R32's route: 22.8 ps in the ECO's estimate, the rows' cells taken and
 the leaves' taken back; 7.2 ps at SS and 21.1 ps at FF after the reroute,
-R33).
+R33; 7.8 and 21.5 ps in R34).
 The tree builder's net repair puts wire buffers on long leaf nets, and the
 tree stage's move of its buffers to their loads leaves them where they
 were. In R32 the wire buffers of the flag merge's gated trees stood 50 to
@@ -1047,8 +1047,14 @@ Moving each such driver back to its registers and giving far groups of
 registers a copy of the driver clears every clock-pin slew miss (R33), but
 made after the ECO's timing repair it left 106 hold misses at FF (up to
 33.9 ps) and a whole-chip spread of 103.6 ps, since the repair never saw
-the new clock. The step is therefore to run before the ECO, with a reroute
-and extraction of its own, and is not yet in the flow.
+the new clock. As a stage of its own between the route and the ECO, with
+a reroute and extraction of its own, it again brought the register pins
+over 60 ps at TT from 53 to 6; but it moved the drivers' parents up the
+tree with them into the spine, whose rerouted nets came out far longer
+than their distance, and the gated trees' latencies moved by up to 1.4 ns
+(R35). The step is not in the flow; its next form belongs in the tree
+stage, before the route, where the builder's wire buffers can move with
+their leaf buffers.
 ``pclk`` and ``tck`` have small trees of their own at the top edge.
 
 Inside the slice, the tree builder's tree is changed in two ways. Each macro

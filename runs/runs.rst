@@ -40,12 +40,14 @@ R24   top ECO, double-width nets, stopped     ECO         --        --          
 R25   top tree's late tail cut on GR (trial)  sign-off    -474.7    -66,140.6   -31.1       1,419   5      3,392          r25_top_clock_tail_trial
 R26   top from synthesis, branch r26          sign-off    -38.3     -140.8      +1.2        1,522   15     3,383          r26_top_rtl_scan_trial
 R27   top clock groups trimmed on GR          sign-off    -18.3     -36.9       +3.2        1,522   29     3,387          r27_top_clock_groups_trial
-R28   bench: steal phase after reset         RTL         --        --          --          --      --     --             r28_bench_steal_phase
-R29   top ECO, slice tree branches trimmed   sign-off    -17.1     -35.6       +2.9        1,522   10     3,384          r29_top_tap_trim
-R30   top ECO, port buffers and M6 strips    sign-off    -13.3     -17.3       +3.3        1,522   2      3,386          r30_top_eco_ports_strips
-R31   slice tree for its sign-off items      sign-off    +3.9      0           +5.8        0       0      8,618          r31_slice_signoff_items
-R32   make signoff, top on the R31 slice     sign-off    -2.3      -4.7        -17.1       1,526   2      3,409          r32_make_signoff_both_levels
-R33   top ECO trial, clock leaves, rows     sign-off    -23.9     -93.3       -33.9       1,526   2      -              r33_top_eco_clock_leaves_trial
+R28   bench: steal phase after reset          RTL         --        --          --          --      --     --             r28_bench_steal_phase
+R29   top ECO, slice tree branches trimmed    sign-off    -17.1     -35.6       +2.9        1,522   10     3,384          r29_top_tap_trim
+R30   top ECO, port buffers and M6 strips     sign-off    -13.3     -17.3       +3.3        1,522   2      3,386          r30_top_eco_ports_strips
+R31   slice tree for its sign-off items       sign-off    +3.9      0           +5.8        0       0      8,618          r31_slice_signoff_items
+R32   make signoff, top on the R31 slice      sign-off    -2.3      -4.7        -17.1       1,526   2      3,409          r32_make_signoff_both_levels
+R33   top ECO trial, clock leaves, rows       sign-off    -23.9     -93.3       -33.9       1,526   2      -              r33_top_eco_clock_leaves_trial
+R34   make signoff, ECO steps on R32 route    sign-off    -3.9      -10.5       -2.8        1,526   2      3,420          r34_make_signoff_eco_steps
+R35   top clock-leaf stage, stopped           DRT         --        --          --          1,526   22     --             r35_top_clock_stage_trial
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -83,3 +85,11 @@ R33 is R32's route with the ECO run again on branch ``s32``, merged with its
 record; its figures are a partial sign-off's (routing, lvs, slack, clocks,
 electrical, ir, power, levels), and its clock-leaf step is taken out of
 the flow again.
+R34 is ``make signoff`` in the main checkout again: make began the top at
+its ECO, whose script had changed, on R32's route. Its figures are
+sign-off's, and its DRC count is the router's after the ECO, both markers
+against the ECO's own M6 strips.
+R35 is R32's route with a clock-leaf stage of its own before the ECO, on
+branch ``s34``, not merged; its DRC count is the stage's router after seven
+rounds, and the ECO that read it stopped in its setup repair, so it has no
+timing figure of its own (its record gives the ECO's extracted figures).

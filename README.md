@@ -9,7 +9,7 @@ APB, an IEEE 1149.1 TAP and the BIST controller, and eight hardened slices
 `nav_slice` of 64 funds and nine SRAM macros each. It is built in ASAP7 at
 976.5625 MHz (1.024 ns).
 
-![Routed top, run R32](runs/img/milvus_nav_final_r32.png)
+![Routed top, run R34](runs/img/milvus_nav_final_r34.png)
 
 The design is in its second milestone. The slice is signed off, and the
 top is not. The RTL is
@@ -17,28 +17,31 @@ frozen at commit `13023f1` (specification, section 12.6), with one later
 change to the top: the scan channels are wired through the slices in the
 RTL, since sign-off's `equiv` and `rtl` found them tied there. In R32
 `make signoff` built the top from synthesis to GDS and views on the slice's
-R31 layout in this checkout and signed off both levels with `--record`.
+R31 layout in this checkout and signed off both levels with `--record`; in
+R34 it ran again, found every stage current up to the top's route and
+rebuilt the top from its ECO.
 
 The slice's layout of R31, rebuilt from the clock tree stage with buffers
 at its scan ports, a buffer for each far clock sink and its strong clock
 buffers over the core straps, gives SIGNOFF PASS (28 checks passed in R31,
 27 in R32's `--record` run, where `record` has nothing to compare; setup
-+3.9 ps, hold +5.8 ps, IR drop 0.35%). The top (R32) is not signed off:
-25 checks pass and `slack`, `clocks` and `electrical` are open.
++3.9 ps, hold +5.8 ps, IR drop 0.35%; 27 passed again in R34). The top
+(R34) is not signed off: 26 checks pass and `slack`, `clocks` and
+`electrical` are open.
 
 The top is repaired on its global route,
 where its register tree is also reshaped and trimmed group by group, and by
 an ECO on the extracted route that mends slews with stronger drivers
 instead of new buffers, trims the slice tree's branches, buffers the ports
 that the scan stitch wires after placement and keeps top wires clear of
-the slices' blockages while it routes. In R32 the top's routing, LVS,
+the slices' blockages while it routes. In R34 the top's routing, LVS,
 DRC, `equiv`, `rtl`, `levels`, IR drop, port buffers and hold buffers pass,
-and the whole chip's registers span 81.9 ps at SS and 89.2 ps at FF against
-100 ps. Setup misses by 2.3 ps on five endpoints at SS (R30: 13.3 ps), hold
-by 17.1 ps at FF on one scan stitch, and the slice clock pins lie 27.9 ps
-apart at SS against 20 ps (R30: 12.0 ps), because the router detoured one
-branch of the slice tree. Clock-pin slew on 59 pins and slew on three slice
-output nets stay open too.
+and the whole chip's registers span 81.0 ps at SS and 86.7 ps at FF against
+100 ps. Setup misses by 3.9 ps on eight endpoints at SS, hold by 2.8 ps at
+FF on one scan stitch (R32: 17.1 ps), and the slice clock pins lie 21.5 ps
+apart at FF against 20 ps (7.8 ps at SS; R32: 27.9 and 30.3 ps), because
+the router detoured one branch of the slice tree. Clock-pin slew on 56 pins
+and slew on three pins stay open too.
 
 ## Targets and measured results
 
@@ -55,62 +58,59 @@ typical-only SRAM views, so every such figure is an estimate.
 | Latency, quote change to first flag | at most 24 cycles | 18 | R21, bench `latency` |
 | Setup at SS, slice | 0 ps in every mode | +3.9 ps in every mode (R19: +9.3 ps) | R31 |
 | Hold, slice | 0 ps in every mode | +5.8 ps (worst corner FF) | R31 |
-| Setup and hold, top | 0 ps in every mode | setup -2.3 ps at SS on five endpoints (TNS -4.7 ps), met at TT and FF; hold +5.1 ps at SS, -17.1 ps at FF and -4.9 ps at TT on one scan stitch in every mode (R30: setup -13.3 ps on two endpoints, hold met; R22: setup -6.7 ps on one) | R32 |
-| Skew inside a slice | at most 80 ps | 51.7 ps (sign-off `clocks`), port registers within 32.9 ps of the mean (R31); 47.3 ps at SS and 36.2 ps at FF in the flat top on the R31 slice | R31, R32 `make check-skew` |
-| Row taps of the top's tree | within 20 ps | not met: the eight slice clock pins lie 27.9 ps apart at SS and 30.3 ps at FF (flat, extracted), row 1 late behind a detoured branch wire (R30: 12.0 and 15.2 ps; R27: 20.9 and 19.1 ps) | R32, `make check-skew` |
-| Skew through the hierarchy | at most 100 ps | 81.9 ps at SS (499.5 to 581.4 ps) and 89.2 ps at FF over all 55,441 registers (R30: 86.9 and 75.5 ps; R22: 218.0 and 141.7 ps) | R32, `make check-skew` |
-| Hold buffers | under 8% of cell area | slice 2.77% (3,280 buffers), top 5.25% (2,315 buffers; R30: 4.65%) | R31, R32, `make check-physical` |
-| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R31, R32 |
+| Setup and hold, top | 0 ps in every mode | setup -3.9 ps at SS on eight endpoints (TNS -10.5 ps), met at TT and FF; hold -2.8 ps at FF on one scan stitch in every mode, met at SS and TT (R32: setup -2.3 ps, hold -17.1 ps; R30: setup -13.3 ps on two endpoints, hold met) | R34 |
+| Skew inside a slice | at most 80 ps | 51.7 ps (sign-off `clocks`), port registers within 32.9 ps of the mean (R31); 47.3 ps at SS and 36.2 ps at FF in the flat top on the R31 slice | R31, R34 `make check-skew` |
+| Row taps of the top's tree | within 20 ps | not met: the eight slice clock pins lie 7.8 ps apart at SS and 21.5 ps at FF (flat, extracted), row 1 late behind a detoured branch wire and the other rows trimmed toward it (R32: 27.9 and 30.3 ps; R30: 12.0 and 15.2 ps) | R34, `make check-skew` |
+| Skew through the hierarchy | at most 100 ps | 81.0 ps at SS (499.7 to 580.7 ps) and 86.7 ps at FF over all 55,441 registers (R32: 81.9 and 89.2 ps; R22: 218.0 and 141.7 ps) | R34, `make check-skew` |
+| Hold buffers | under 8% of cell area | slice 2.77% (3,280 buffers), top 5.55% (2,464 buffers; R32: 5.25%) | R31, R34, `make check-physical` |
+| SLVT share | at most 25% of cells | 0% (LVT only at both levels) | R31, R34 |
 | Slice cells | 27,000 (estimate) | 61,548 synthesized, 65,346 routed after the ECO | R19 |
-| Top's own cells | 14,000 (estimate) | 15,368 synthesized, 19,613 placed after the ECO | R32 |
+| Top's own cells | 14,000 (estimate) | 15,368 synthesized (R32), 19,764 placed after the ECO | R34 |
 | Slice utilization at RTL freeze | 52% | 52.0% at the floorplan, outline 294.732 x 73.710 um; 54.6% routed | R13, R19 |
 | Top channels and margins | at most 10 um | spine 9.774 um, row channels 7.70 to 7.89 um, margins 9.74 to 10.00 um, die 619.120 x 337.850 um | R15, R17 |
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged, LVS clean | R31 |
-| Top routing | no overflow, no DRC marker | 1,526 cells of global-route overflow; 43 router violations after the route stage and 2 after the ECO, both against the ECO's own M6 strips, which are removed before the database is written; sign-off finds no routing violation, no LVS short and no judged DRC marker (R30: the same) | R32 |
-| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R32, `make check-chains scan-sim-final` |
-| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R32, `make bist-sim-final` |
-| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R32, `make reset-sim-final` |
+| Top routing | no overflow, no DRC marker | 1,526 cells of global-route overflow and 43 router violations after the route stage (R32's route); 2 after the ECO, both against the ECO's own M6 strips, which are removed before the database is written; sign-off finds no routing violation, no LVS short and no judged DRC marker (R32, R30: the same) | R32, R34 |
+| Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 394 and 395 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,418 cycles) | R34, `make check-chains scan-sim-final` |
+| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R34, `make bist-sim-final` |
+| Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R34, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 100% of 30 and 100% of 20, top 96.7% of 30 and 100% of 20 | R28, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 98.9% branches; top 99.5% and 96.3%) | R21, CI |
-| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.33% on VDD and 0.35% on VSS (R19: 0.72% and 0.61%); top 1.60% from the bumps (R30: 1.59%; R17: 15.9%); sign-off `ir` passes at both levels | R31, R32 |
-| Power at peak | 15 mW a slice (estimate) | 32.3 mW a slice (R19: 32.2 mW, 7.7 mW of it macros); 265.7 mW for the top with its eight slices | R31, R32 |
+| IR drop | 0.5% in a slice, 1.9% at the top | slice 0.33% on VDD and 0.35% on VSS (R19: 0.72% and 0.61%); top 1.60% on VDD and 1.56% on VSS from the bumps (R17: 15.9%); sign-off `ir` passes at both levels | R31, R34 |
+| Power at peak | 15 mW a slice (estimate) | 32.3 mW a slice (R19: 32.2 mW, 7.7 mW of it macros); 265.7 mW for the top with its eight slices | R31, R34 |
 
 ## Open items
 
 Each is a row of `signoff/pending` with its figure.
 
-- Top setup -2.3 ps at SS on five endpoints from `u_bist.state[0]_reg` into
-  the quote input's skid register, whose launching register is clocked
-  96.3 ps after the capturing one (R32).
-- Top hold -17.1 ps at FF on one scan stitch, `u_flag_merge.entry[1606]_reg`
-  to `u_quote_in.credit[3][3]_reg/SI`, clocked 80.1 ps apart through two
-  long tree nets; the ECO's hold repair could not bring it within its
-  margin, since the ECO held the stitch as a long net with setup to spare.
-  The ECO no longer holds such nets; untried in a full ECO (R32).
-- Top clocks: 59 clock pins over 60 ps at TT, worst 133.8 ps. The tree
-  builder's wire buffers on the flag merge's gated leaves stand 50 to 70 um
-  from their registers, and some leaf nets reach two groups of registers
-  80 um apart. Moving those drivers back and splitting the far groups in
-  the ECO cleared every clock-pin miss in R33, but after the timing repair
-  it left 106 hold misses at FF (up to 33.9 ps) and a whole-chip spread of
-  103.6 ps, so the step is out of the flow until it runs before the ECO
-  with a reroute of its own (R32, R33).
-- Row taps (`make check-skew`): the slice clock pins lie 27.9 ps apart at SS
-  and 30.3 ps at FF against 20 ps. The router detoured the slice tree's
-  lower branch wire to row 1 over the slice. The ECO now also trims the
-  rows: in R33 the pins lie within 7.2 ps at SS but 21.1 ps at FF, since a
-  weaker cell adds half as much delay at FF as at SS, while row 1's
-  lateness is the wire's (R32, R33).
-- Top electrical: slew over 320 ps on the loads of two slice output nets,
-  `fl_data[218]` (513.4 ps) and `fl_valid[4]` (345.1 ps), which the ECO
-  cannot mend with a stronger driver, and on `fl_ready[1]` (320.3 ps),
-  whose INVx1 driver the ECO's upsizing did not take up. The ECO now
-  buffers slice output nets at the slice's pin; untried in a full ECO (R32).
-- Flat timing: hold -17.1 ps at FF on the scan stitch above, then -6.3 ps
-  on registers that the slices' configuration read path feeds. The slice
-  view's one clock-to-output arc a corner overstates the early path (27.1 ps
-  on R27's worst path), so the top's hold repair does not see those misses
-  (R27, R32).
+- Top setup -3.9 ps at SS on eight endpoints from `u_bist.state[0]_reg`
+  into the quote input's skid register, whose launching register is
+  clocked 97.9 ps after the capturing one (R34; R32: -2.3 ps).
+- Top hold -2.8 ps at FF on one scan stitch, `u_flag_merge.entry[1606]_reg`
+  to `u_quote_in.credit[3][3]_reg/SI`. The ECO no longer holds that long
+  net and its hold repair brought it to its +5 ps margin in its own
+  estimate; the reroute took 7.8 ps off (R34; R32: -17.1 ps).
+- Top clocks: 56 clock pins over 60 ps at TT, worst 134.3 ps (R34). The
+  tree builder's wire buffers on the flag merge's gated leaves stand 50 to
+  70 um from their registers, and some leaf nets reach two groups of
+  registers 80 um apart. A stage of its own between the route and the ECO
+  that moves those drivers back brought the pins over 60 ps from 53 to 6,
+  but moving their parents with them into the spine moved the tree's
+  latencies by up to 1.4 ns, and the stage is not in the flow (R35). The
+  next fix belongs in the tree stage, before the route.
+- Row taps (`make check-skew`): the slice clock pins lie 21.5 ps apart at
+  FF against 20 ps (7.8 ps at SS). The router detoured the slice tree's
+  lower branch wire to row 1 over the slice; the ECO's row trim brings the
+  other rows toward it, but a weaker cell adds half as much delay at FF as
+  at SS (R34). The detour itself needs a fix at the route.
+- Top electrical: slew over 320 ps on `u_flag_merge._156_/B` (401.9 ps),
+  the load of the slice output `fl_data[218]`, whose buffer stands beside
+  the slice's pin 125 um away; on `u_flag_merge._4196_/B` (326.1 ps), 125 um
+  from `place9186` at another pin of `u_slice2`; and on `fl_ready[1]`'s
+  INVx1 driver (321.7 ps) (R34).
+- Flat timing: setup -4.8 ps at SS; hold -5.9 ps at FF from a slice's
+  configuration read registers into the spine's read row, whose early path
+  the slice view's one clock-to-output arc a corner overstates, and -4.9 ps
+  into slice ingress registers (R34).
 - One mutant survives, the top-level draw's read enable of a sum macro
   stuck at 1, which changes no port (R28). The slice-level survivor of R7
   is caught by the `ordering` run since R28.
@@ -149,8 +149,7 @@ the same family, never a new buffer, and it buffers every signal port
 that meets anything but a single buffer and every slice output net over
 its slew limit. It also trims the slice tree's branches and rows toward
 the latest slice clock pin, and holds no long net whose load is short of
-the hold margin. The row trim ran in R33; the slice output buffers and the
-hold exception came after R32 and have not finished a full ECO yet. The top is also repaired on its global route's parasitics before
+the hold margin. All three ran in a full ECO in R34. The top is also repaired on its global route's parasitics before
 the detailed route, and its ECO keeps the wires of the clock nets and of
 long nets with setup slack to spare. The top is built against the routed slice's views (`build/nav_slice/views`); the
 slice's clock-tree-stage views (`TOP_SLICE_VIEWS=build/nav_slice/views_cts`)
@@ -176,7 +175,10 @@ signoff` in this checkout found the slice's stages current and signed the
 slice off again (SIGNOFF PASS, 28 passed), and it built the top from
 synthesis on R31's views; the session ended during the top's ECO, and
 `make signoff SIGNOFF_FLAGS=--record` went on from that stage to both
-levels' sign-off and the own checks (R32, record section 1). The slice's ECO routes in a
+levels' sign-off and the own checks (R32, record section 1). In R34 `make
+signoff SIGNOFF_FLAGS=--record` found every stage up to the top's route
+current, rebuilt the top from its ECO and signed off both levels (record
+R34, section 1). The slice's ECO routes in a
 session of its own, since with both corners' parasitics loaded its router
 reached 23.5 GB. The own checks cover what `signoff` does not:
 
