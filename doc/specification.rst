@@ -1052,9 +1052,14 @@ a reroute and extraction of its own, it again brought the register pins
 over 60 ps at TT from 53 to 6; but it moved the drivers' parents up the
 tree with them into the spine, whose rerouted nets came out far longer
 than their distance, and the gated trees' latencies moved by up to 1.4 ns
-(R35). The step is not in the flow; its next form belongs in the tree
-stage, before the route, where the builder's wire buffers can move with
-their leaf buffers.
+(R35). The step is not in the flow. Instead the tree stage now moves the
+builder's wire buffers on clock nets to their loads with its own buffers,
+leaves first, so that the leaf buffers above them follow them back: on
+R32's placement the register pins over 60 ps at TT in the placement
+estimate fell from 59 to 8, and on the global route the pins over 60 ps
+at SS from 87 to 25 (worst 128.0 to 72.7 ps), with setup +14.4 ps and
+hold -18.0 ps at FF after the route stage's repair and balance (R32's
+tree: +2.3 and -35.6 ps). The route has not yet run on it.
 ``pclk`` and ``tck`` have small trees of their own at the top edge.
 
 Inside the slice, the tree builder's tree is changed in two ways. Each macro

@@ -109,8 +109,23 @@ proc off_slices {x y} {
     return [list $x $y]
 }
 
+# The builder's net repair (-repair_clock_nets) puts wire buffers on long
+# leaf nets. They were not moved with the tree buffers, and the leaf
+# buffers above them followed them: on R32's route the flag merge's gated
+# leaves had wire buffers 50 to 70 um east of their registers, and 53
+# register pins were over 60 ps of slew at TT before the ECO. A wire buffer
+# on a clock net (its input net a clock net) is therefore moved like the
+# builder's own buffers.
 proc is_tree_buffer {inst} {
-    return [string match clkbuf_* [$inst getName]]
+    if {[string match clkbuf_* [$inst getName]]} {
+        return 1
+    }
+    if {![string match wire* [$inst getName]]} {
+        return 0
+    }
+    set input [$inst findITerm A]
+    return [expr {$input ne "NULL" && [$input getNet] ne "NULL" &&
+                  [[$input getNet] getSigType] eq "CLOCK"}]
 }
 
 proc tree_buffer_depth {inst} {
@@ -167,6 +182,7 @@ foreach entry [lsort -integer -index 1 $tree_buffers] {
 }
 detailed_placement
 puts "Tree buffers moved to their loads: $pulled of [llength $tree_buffers], $far_before more than 20 um away"
+puts "Tree buffers of the net repair among them: [llength [lsearch -all -inline -regexp [lmap entry $tree_buffers {[lindex $entry 0] getName}] {^wire}]]"
 
 # As in the slice, the tree builder clocks the clock gates from a shallow
 # tree of their own, and the registers behind them come out early (351 to
