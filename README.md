@@ -41,7 +41,10 @@ and the whole chip's registers span 81.0 ps at SS and 86.7 ps at FF against
 FF on one scan stitch (R32: 17.1 ps), and the slice clock pins lie 21.5 ps
 apart at FF against 20 ps (7.8 ps at SS; R32: 27.9 and 30.3 ps), because
 the router detoured one branch of the slice tree. Clock-pin slew on 56 pins
-and slew on three pins stay open too.
+and slew on three pins stay open too. The tree stage has since changed
+(R37): it moves the tree builder's wire buffers to their registers, and on
+the global route it leaves 25 register pins over 60 ps at SS instead of
+87; no detailed route has run on it yet.
 
 ## Targets and measured results
 
@@ -96,7 +99,11 @@ Each is a row of `signoff/pending` with its figure.
   that moves those drivers back brought the pins over 60 ps from 53 to 6,
   but moving their parents with them into the spine moved the tree's
   latencies by up to 1.4 ns, and the stage is not in the flow (R35). The
-  next fix belongs in the tree stage, before the route.
+  tree stage now moves the builder's wire buffers with its own buffers:
+  on R32's placement the pins over 60 ps fall from 87 to 25 on the global
+  route at SS (worst 72.7 ps), with better setup and hold there (R37). The
+  top has not yet been routed and signed off on it; the next `make
+  signoff` rebuilds the top from its tree stage.
 - Row taps (`make check-skew`): the slice clock pins lie 21.5 ps apart at
   FF against 20 ps (7.8 ps at SS). The router detoured the slice tree's
   lower branch wire to row 1 over the slice; the ECO's row trim brings the
