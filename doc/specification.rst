@@ -932,7 +932,12 @@ or ties to logic beside the port (``scan_en``, ``test_mode``) (R30).
 A slice's output pin cannot be resized, and placement may put its loads
 far from it: in R32 ``fl_data[218]`` ran 125 um from ``u_slice2``'s pin to its
 one load (513.4 ps of slew at SS). The ECO therefore gives each slice-driven
-net over its slew limit a BUFx6f beside the pin that takes over its loads.
+net over its slew limit a BUFx6f that takes over its loads. Beside the pin
+it still drove the whole wire (401.9 ps, R34), so it stands halfway along
+an L from the pin to its loads, in the nearest channel (R36). The ECO's
+upsizing looks for pins over 304 ps, 5% under the limit, and sizes a
+driver for 240 ps, since the reroute moved slews by up to 65 ps in R34
+(``place9186``: 261.5 ps in the ECO's estimate, 326.1 ps at sign-off).
 The ECO keeps the wires of long nets with setup slack to spare, except
 those with a load short of the hold margin, since a held net cannot take a
 hold buffer: in R32 a held scan stitch missed hold by 17.1 ps at FF.

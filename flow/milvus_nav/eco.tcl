@@ -104,7 +104,11 @@ foreach inst [$block getInsts] {
 # buffer takes the weaker cell of its family that brings its slices
 # nearest the latest slice clock pin at both corners (the larger of the two
 # gaps), with its net's slew within the clock-pin limit; a level whose
-# choices do not narrow the spread is taken back.
+# choices do not narrow the spread is taken back. A second pass over the
+# rows that let each take any cell of its family, weaker or stronger, for
+# the narrowest spread of all slice clock pins was tried on R32's route:
+# 22.8 -> 21.4 ps at the worse corner in the ECO's estimate, short of the
+# 2 ps gain, so the rows are trimmed once.
 set eco_tap_gain_ps   2.0
 set eco_tap_near_ps   1.0
 set eco_tap_slew_ps  60.0
@@ -189,6 +193,7 @@ foreach branch {slice_clk_branch0 slice_clk_branch1} {
     $db_inst setDoNotTouch $fixed
     puts [format "ECO: %-20s %-22s -> %-22s" $branch $kept $chosen]
 }
+
 proc eco_tap_arrivals {slices} {
     sta::worst_slack_cmd max
     set result {}
@@ -287,6 +292,7 @@ foreach level {row leaf} {
         puts [format "ECO: %s buffers bring the spread from %.1f to %.1f ps" $level $level_start $level_end]
     }
 }
+
 puts [format "ECO: slice clock pins spread %.1f ps before, %.1f ps after (worse corner)" \
           $tap_start [eco_tap_spread $tap_slices]]
 
@@ -319,7 +325,15 @@ foreach net [$block getNets] {
 # own resistance sets the slew, at no loss of setup (section 2.3 of R22's
 # record).
 set eco_slew_limit_ps  320.0
-set eco_slew_target_ps 272.0
+# The target was 272 ps until R34, where place9186 (BUFx4 after the
+# upsizing, 261.5 ps in the ECO's estimate) drove 125 um to its load and
+# sign-off measured 326.1 ps on the new route.
+set eco_slew_target_ps 240.0
+# The upsizing judges pins against a limit 5% under the sign-off limit, since
+# the reroute moves a net's slew: in R32 u_flag_merge._5_ (INVx1, driving
+# fl_ready[1]) was under the limit on the extracted route before the ECO
+# and was left, and sign-off measured 320.3 ps on the new route.
+set eco_slew_search_ps 304.0
 
 # Pins over their slew or load limit, as report_check_types lists them
 proc eco_limit_violators {} {
@@ -329,6 +343,13 @@ proc eco_limit_violators {} {
     set pins {}
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            # A slice's input pins have no slew limit of their own in its
+            # view, and only the search limit (below) would reach them.
+            set sta_pin [get_pins -quiet [eco_escape $pin]]
+            if {$sta_pin ne "" && [get_property $sta_pin direction] eq "input" &&
+                [[[sta::sta_to_db_inst [get_cells -of_objects $sta_pin]] getMaster] isBlock]} {
+                continue
+            }
             lappend pins $pin
         }
     }
@@ -453,7 +474,9 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 set eco_wire_bound {}
 set eco_block_driven {}
+set_max_transition $eco_slew_search_ps [current_design]
 set eco_upsized [eco_upsize_drivers $eco_slew_target_ps 3]
+set_max_transition $eco_slew_limit_ps [current_design]
 puts "ECO: [dict size $eco_upsized] drivers upsized for slew or load"
 read_constraints
 
@@ -579,8 +602,14 @@ puts "ECO: $port_buffers port buffers"
 # (304.5, 232.8) um to its one load at (241.5, 171.9) um (513.4 ps at SS),
 # and fl_valid[4] from u_slice4's pin 85 um to seven loads (345.1 ps). Each
 # slice-driven net over its slew limit in the upsizing above gets a BUFx6f
-# beside the pin, just off the slice, that takes over every load. Like the
-# port buffers, the cells are made after the last repair.
+# that takes over every load. Like the port buffers, the cells are made
+# after the last repair. In R34 the buffer stood beside the pin, just off
+# the slice, and still drove the whole 125 um to fl_data[218]'s load:
+# 401.9 ps at SS at sign-off. The buffer therefore stands halfway along an
+# L from the pin to its loads' centroid, with the bend chosen so that the
+# point is within 5 um of a channel (and then moved into it), else in the
+# channel nearest the straight midpoint, so that the slice's pin and the
+# buffer each drive about half of the wire.
 # A point on a slice (with its halo and a micron) goes to the nearest edge.
 set eco_slice_boxes {}
 foreach inst [$block getInsts] {
@@ -625,7 +654,60 @@ dict for {net_name inst_name} $eco_block_driven {
         error "eco: $pin_name has no shape to place a buffer at"
     }
     set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-    lassign [eco_off_slices $pin_x $pin_y] x y
+    set sum_x 0.0
+    set sum_y 0.0
+    set load_count 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $pin_iterm} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr load_count
+    }
+    if {$load_count == 0} {
+        error "eco: $net_name has no load"
+    }
+    set to_x [expr {$sum_x / $load_count}]
+    set to_y [expr {$sum_y / $load_count}]
+    set half [expr {(abs($to_x - $pin_x) + abs($to_y - $pin_y)) / 2.0}]
+    set dir_x [expr {$to_x >= $pin_x ? 1 : -1}]
+    set dir_y [expr {$to_y >= $pin_y ? 1 : -1}]
+    set target {}
+    foreach first {y x} {
+        if {$first eq "y"} {
+            set leg [expr {abs($to_y - $pin_y)}]
+            if {$half <= $leg} {
+                set mid_x $pin_x
+                set mid_y [expr {$pin_y + $dir_y * $half}]
+            } else {
+                set mid_x [expr {$pin_x + $dir_x * ($half - $leg)}]
+                set mid_y $to_y
+            }
+        } else {
+            set leg [expr {abs($to_x - $pin_x)}]
+            if {$half <= $leg} {
+                set mid_x [expr {$pin_x + $dir_x * $half}]
+                set mid_y $pin_y
+            } else {
+                set mid_x $to_x
+                set mid_y [expr {$pin_y + $dir_y * ($half - $leg)}]
+            }
+        }
+        # A leg that runs along a slice's edge (the pin is on it) lies in
+        # the slice's halo; a point within 5 um of the halo's edge moves out.
+        lassign [eco_off_slices [expr {round($mid_x)}] [expr {round($mid_y)}]] off_x off_y
+        if {abs($off_x - $mid_x) + abs($off_y - $mid_y) <= [ord::microns_to_dbu 5.0]} {
+            set target [list $off_x $off_y]
+            break
+        }
+    }
+    if {$target eq ""} {
+        set target [eco_off_slices [expr {round(($pin_x + $to_x) / 2.0)}] \
+                        [expr {round(($pin_y + $to_y) / 2.0)}]]
+    }
+    lassign $target x y
     set name [string trimright slice_buffer_[regsub -all {[^A-Za-z0-9]+} [$net getName] _] _]
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
