@@ -48,6 +48,7 @@ R32   make signoff, top on the R31 slice      sign-off    -2.3      -4.7        
 R33   top ECO trial, clock leaves, rows       sign-off    -23.9     -93.3       -33.9       1,526   2      -              r33_top_eco_clock_leaves_trial
 R34   make signoff, ECO steps on R32 route    sign-off    -3.9      -10.5       -2.8        1,526   2      3,420          r34_make_signoff_eco_steps
 R35   top clock-leaf stage, stopped           DRT         --        --          --          1,526   22     --             r35_top_clock_stage_trial
+R36   top ECO, slew margins, mid-wire buffer  sign-off    -8.8      -11.2       -3.0        1,526   2      --             r36_top_eco_slew_margins
 R37   top tree stage, wire buffers moved      GR          +14.4     0           -18.0       1,544   --     --             r37_top_tree_wire_buffers
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
@@ -94,6 +95,10 @@ R35 is R32's route with a clock-leaf stage of its own before the ECO, on
 branch ``s34``, not merged; its DRC count is the stage's router after seven
 rounds, and the ECO that read it stopped in its setup repair, so it has no
 timing figure of its own (its record gives the ECO's extracted figures).
+R36 is R32's route with the ECO run again on branch ``s35``, merged with
+its record; its figures are a partial sign-off's (routing, lvs, slack,
+clocks, electrical, ir, power, levels, parasitics, corners), its DRC count
+the router's after the ECO.
 R37 is R32's placement with the tree stage's change, run in a checkout of
 its own through the route stage's global route; its figures are the route
 stage's after its repair and balance on the global route (TNS at SS, hold

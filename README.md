@@ -41,7 +41,11 @@ and the whole chip's registers span 81.0 ps at SS and 86.7 ps at FF against
 FF on one scan stitch (R32: 17.1 ps), and the slice clock pins lie 21.5 ps
 apart at FF against 20 ps (7.8 ps at SS; R32: 27.9 and 30.3 ps), because
 the router detoured one branch of the slice tree. Clock-pin slew on 56 pins
-and slew on three pins stay open too. The tree stage has since changed
+and slew on three pins stay open too. The ECO has since changed (R36, on
+R32's route): with slew margins in its upsizing and its slice output
+buffers halfway to their loads, sign-off's `electrical` has nothing left
+to fail, while setup moved to -8.8 ps on the flag merge's read side. The
+tree stage has also changed
 (R37): it moves the tree builder's wire buffers to their registers, and on
 the global route it leaves 25 register pins over 60 ps at SS instead of
 87; no detailed route has run on it yet.
@@ -87,7 +91,9 @@ Each is a row of `signoff/pending` with its figure.
 
 - Top setup -3.9 ps at SS on eight endpoints from `u_bist.state[0]_reg`
   into the quote input's skid register, whose launching register is
-  clocked 97.9 ps after the capturing one (R34; R32: -2.3 ps).
+  clocked 97.9 ps after the capturing one (R34; R32: -2.3 ps). With the
+  merged ECO on the same route, -8.8 ps on three endpoints of the flag
+  merge's read side, launched 98.9 ps after the capture clock (R36).
 - Top hold -2.8 ps at FF on one scan stitch, `u_flag_merge.entry[1606]_reg`
   to `u_quote_in.credit[3][3]_reg/SI`. The ECO no longer holds that long
   net and its hold repair brought it to its +5 ps margin in its own
@@ -109,11 +115,12 @@ Each is a row of `signoff/pending` with its figure.
   lower branch wire to row 1 over the slice; the ECO's row trim brings the
   other rows toward it, but a weaker cell adds half as much delay at FF as
   at SS (R34). The detour itself needs a fix at the route.
-- Top electrical: slew over 320 ps on `u_flag_merge._156_/B` (401.9 ps),
-  the load of the slice output `fl_data[218]`, whose buffer stands beside
-  the slice's pin 125 um away; on `u_flag_merge._4196_/B` (326.1 ps), 125 um
-  from `place9186` at another pin of `u_slice2`; and on `fl_ready[1]`'s
-  INVx1 driver (321.7 ps) (R34).
+- Top electrical is closed by the merged ECO in R36 (partial sign-off on
+  R32's route); R34 missed on three pins (401.9, 326.1 and 321.7 ps). Its
+  pending row is removed; the next `make signoff` runs the merged ECO.
+- The ECO's move of wire-bound drivers looks nets up by their hierarchical
+  name and missed `u_flag_merge._4250_` (316.6 ps in the estimate) in R36;
+  sign-off found no slew miss on its net.
 - Flat timing: setup -4.8 ps at SS; hold -5.9 ps at FF from a slice's
   configuration read registers into the spine's read row, whose early path
   the slice view's one clock-to-output arc a corner overstates, and -4.9 ps
@@ -154,9 +161,11 @@ Each level is repaired after routing by an ECO stage on extracted
 parasitics; the top's mends slew and load misses with a stronger driver of
 the same family, never a new buffer, and it buffers every signal port
 that meets anything but a single buffer and every slice output net over
-its slew limit. It also trims the slice tree's branches and rows toward
+its slew limit, halfway along the wire to its loads. Its upsizing looks for
+pins over 304 ps, 5% under the limit, and sizes drivers for 240 ps. It also trims the slice tree's branches and rows toward
 the latest slice clock pin, and holds no long net whose load is short of
-the hold margin. All three ran in a full ECO in R34. The top is also repaired on its global route's parasitics before
+the hold margin. All three ran in a full ECO in R34; the slew margins and the
+mid-wire slice buffers in R36, outside `make`. The top is also repaired on its global route's parasitics before
 the detailed route, and its ECO keeps the wires of the clock nets and of
 long nets with setup slack to spare. The top is built against the routed slice's views (`build/nav_slice/views`); the
 slice's clock-tree-stage views (`TOP_SLICE_VIEWS=build/nav_slice/views_cts`)
