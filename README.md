@@ -145,9 +145,10 @@ kit and the OpenROAD flow scripts' asap7 platform where they are installed
 check, the reference model's tests, `signoff run --only lock,design,bench` at
 both levels, mutants at both levels and coverage, the slice flow through
 placement, the slice's views from placement, `signoff run --early` on both
-levels, and the floorplan checks of both levels. It took 17 min 37 s on a
-clean clone of commit `454f55f` beside sign-off runs, and 24 min 14 s on
-`6a7262c` beside a top ECO.
+levels, and the floorplan checks of both levels. It took 23 min 49 s on a
+clean clone of commit `7187cee` beside a top route stage, 19 min 33 s on
+`bd9026f` beside a top ECO, and 17 min 37 s on `454f55f` beside sign-off
+runs.
 
 ## Sign-off
 
