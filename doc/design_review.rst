@@ -169,7 +169,9 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        on the R31 slice, misses the taps again: the router detoured the
        slice tree's lower branch wire to row 1 over the slice, and the
        slice clock pins spread 27.9 ps at SS and 30.3 ps at FF (the whole
-       chip 81.9 and 89.2 ps), so the finding is open again.
+       chip 81.9 and 89.2 ps), so the finding is open again. With the
+       ECO's row trim on the same route (R34) they spread 7.8 ps at SS and
+       21.5 ps at FF (the whole chip 81.0 and 86.7 ps).
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -250,9 +252,10 @@ R31 slice) and, for the top, by the same recipes run by hand (R27, R29,
 R30). On the final netlists the scan shift and reset simulations pass and
 the chains trace as reported (R21, R22, R27, R30, R32), the BIST simulation
 passes (R22, R27, R30, R32), and hold buffers take 2.77% of the slice's cell
-area and 5.25% of the top's (R32, under the 8% budget; R22: 6.30%). The
-slice is signed off on its R31 layout. The top's timing (setup -2.3 ps on
-five endpoints at SS, hold -17.1 ps at FF on one scan stitch) is open
-(R32). DR-15 is closed by the slice's IR drop on its R31 layout (0.35%)
+area and 5.25% of the top's (R32, under the 8% budget; R22: 6.30%; R34:
+5.55%). The simulations and chain traces pass again on R34's netlists. The
+slice is signed off on its R31 layout. The top's timing (setup -3.9 ps on
+eight endpoints at SS, hold -2.8 ps at FF on one scan stitch) is open
+(R34). DR-15 is closed by the slice's IR drop on its R31 layout (0.35%)
 and the top's (1.60%, R32), and DR-10 by R22's timing of ``tdo``. DR-14,
-closed by R29's skew, is open again on R32's row taps.
+closed by R29's skew, is open again on R32's and R34's row taps.
