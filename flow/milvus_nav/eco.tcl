@@ -345,7 +345,7 @@ proc eco_limit_violators {} {
         if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
             # A slice's input pins have no slew limit of their own in its
             # view, and only the search limit (below) would reach them.
-            set sta_pin [get_pins -quiet [eco_escape $pin]]
+            set sta_pin [eco_find_pin $pin]
             if {$sta_pin ne "" && [get_property $sta_pin direction] eq "input" &&
                 [[[sta::sta_to_db_inst [get_cells -of_objects $sta_pin]] getMaster] isBlock]} {
                 continue
@@ -358,6 +358,30 @@ proc eco_limit_violators {} {
 
 proc eco_escape {name} {
     return [string map {[ \\[ ] \\]} $name]
+}
+
+# A pin by its reported name. The brackets of a flattened register's name
+# are part of the name and are escaped; those of a slice's bus pin
+# (u_slice2/fl_data[26]) index the bus and are not.
+proc eco_find_pin {name} {
+    set pin [get_pins -quiet [eco_escape $name]]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet $name]
+    }
+    return $pin
+}
+
+# The net of a violator, which is a pin or, under the search limit, a port
+# (R38's route: the first ECO stopped on a port that named no pin).
+proc eco_violator_net {name} {
+    set pin [eco_find_pin $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet [eco_escape $name]]
+    }
+    if {$pin eq ""} {
+        error "eco: violator $name names no pin or port"
+    }
+    return [get_nets -quiet -of_objects $pin]
 }
 
 # Worst slew over a net's pins
@@ -403,11 +427,7 @@ proc eco_upsize_drivers {slew_target rounds} {
         set changed 0
         set done_nets {}
         foreach pin_name [eco_limit_violators] {
-            set pin [get_pins -quiet [eco_escape $pin_name]]
-            if {$pin eq ""} {
-                error "eco: violator $pin_name names no pin"
-            }
-            set net [get_nets -quiet -of_objects $pin]
+            set net [eco_violator_net $pin_name]
             if {$net eq "" || [dict exists $done_nets [get_full_name $net]]} {
                 continue
             }
@@ -434,8 +454,8 @@ proc eco_upsize_drivers {slew_target rounds} {
                 replace_cell $inst $cell
                 set still 0
                 foreach name [eco_limit_violators] {
-                    set other [get_nets -quiet -of_objects [get_pins -quiet [eco_escape $name]]]
-                    if {[get_full_name $other] eq [get_full_name $net]} {
+                    set other [eco_violator_net $name]
+                    if {$other ne "" && [get_full_name $other] eq [get_full_name $net]} {
                         set still 1
                         break
                     }
@@ -450,7 +470,9 @@ proc eco_upsize_drivers {slew_target rounds} {
             # rerouted the driver's input net, a reset net, through the spine.
             if {!$fixed} {
                 replace_cell $inst $old
-                dict set ::eco_wire_bound [get_full_name $inst] [get_full_name $net]
+                # The database's names, since the timer's drop the escapes of
+                # bracketed names (R36: u_flag_merge._4250_ was not found).
+                dict set ::eco_wire_bound [$db_inst getName] [[sta::sta_to_db_net $net] getName]
             }
             set new [[$db_inst getMaster] getName]
             puts [format "ECO: %-40s %-22s -> %-22s slew %.1f ps%s" [get_full_name $inst] \
