@@ -185,8 +185,8 @@ set_output_delay -clock pclk -min 0    [get_ports {apb_prdata[*] apb_pready apb_
 
 set_input_delay  -clock tck -max 10000 [get_ports {tms tdi}]
 set_input_delay  -clock tck -min 0     [get_ports {tms tdi}]
-set_output_delay -clock tck -clock_fall -max 10000 [get_ports tdo]
-set_output_delay -clock tck -clock_fall -min 0     [get_ports tdo]
+set_output_delay -clock tck -max 10000 [get_ports {tdo tdo_en}]
+set_output_delay -clock tck -min 0     [get_ports {tdo tdo_en}]
 
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_false_path -from [get_ports {rst_n presetn trst_n scan_in[*]}]

@@ -109,7 +109,7 @@ reason = "MBIST start level into clk and BIST done into tck, each through a two-
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bist.fail*"]
-reason = "fail bits load with done and stay until the next run, and the TAP takes them only while the synchronized done is high"
+reason = "fail bits have no reset and load only at the edge that sets done, so they hold through a core reset and a new start, and the TAP takes them only while the synchronized done is high"
 
 # Resets
 [[crossing]]

@@ -63,7 +63,7 @@ set fp_bottom_ports {
 }
 set fp_top_ports {
     rst_n pclk presetn
-    tck trst_n tms tdi tdo
+    tck trst_n tms tdi tdo tdo_en
     apb_*
     test_mode scan_en scan_in* scan_out*
 }

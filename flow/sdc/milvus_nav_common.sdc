@@ -55,10 +55,10 @@ output_budget $apb_outside 5000 {apb_prdata* apb_pready apb_pslverr}
 set tap_outside [at_mean_arrival tck]
 input_budget $tap_outside 10000 {tms tdi}
 
-# IEEE 1149.1 changes TDO on the falling edge of TCK, so its budget counts
-# from that edge.
-set_output_delay {*}$tap_outside -clock_fall -max 10000 [get_ports tdo]
-set_output_delay {*}$tap_outside -clock_fall -min 0     [get_ports tdo]
+# The board captures TDO and its pad enable on the rising edge of TCK. Both
+# change on the falling edge, so the 10 ns budget leaves them no time and
+# they miss by their launch-to-pin delay.
+output_budget $tap_outside 10000 {tdo tdo_en}
 
 # Scan on clk
 # The tester shifts at 10 ns. In the other modes scan_in takes the quote

@@ -104,7 +104,7 @@ module slice_compare (
     logic [45:0] drain_bid;
     logic [45:0] drain_ask;
     logic        quote_hit;
-    logic [47:0] quote_fwd;
+    logic [63:0] quote_fwd;
     logic        param_hit;
 
     logic        quote_cfg_now;
@@ -241,7 +241,7 @@ module slice_compare (
     assign quote_write_done = quote_cfg_now;
     assign quote_wen        = etf_write || quote_cfg_now;
     assign quote_waddr      = etf_write ? etf_fund : cfg_fund;
-    assign quote_wdata      = etf_write ? {16'd0, etf_ask, etf_bid} : {16'd0, cfg_wdata[47:0]};
+    assign quote_wdata      = etf_write ? {16'd0, etf_ask, etf_bid} : cfg_wdata;
     assign quote_ren        = take_valid || port_grant;
     assign quote_raddr      = port_grant ? cfg_fund : take_fund;
 
@@ -275,12 +275,12 @@ module slice_compare (
             drain_bid <= read_bid[take_src[0]];
             drain_ask <= read_ask[take_src[0]];
             quote_hit <= quote_wen && (quote_waddr == quote_raddr);
-            quote_fwd <= quote_wdata[47:0];
+            quote_fwd <= quote_wdata;
             param_hit <= param_wen && (param_waddr == param_raddr);
         end
     end
 
-    assign quote_word = quote_hit ? {16'd0, quote_fwd} : quote_rdata;
+    assign quote_word = quote_hit ? quote_fwd : quote_rdata;
     assign param_word = param_hit ? cfg_wdata : param_rdata;
 
     // write-backs come from the forward registers

@@ -13,6 +13,7 @@ module milvus_nav (
     input  logic         tms,
     input  logic         tdi,
     output logic         tdo,
+    output logic         tdo_en,
     input  logic         qc_valid,
     output logic         qc_ready,
     input  logic [127:0] qc_data,
@@ -260,6 +261,7 @@ module milvus_nav (
         .tms         (tms),
         .tdi         (tdi),
         .tdo         (tdo),
+        .tdo_en      (tdo_en),
         .bist_status (bist_status_tck),
         .bist_start  (bist_start_tck)
     );

@@ -140,17 +140,23 @@ module top_bist (
     // Result register
     // ------------------------------------------------------------------------
 
-    // The fail bits load at the edge that sets done and are held through the
-    // next run, so they are steady whenever the synchronized done is high.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             bist_done <= 1'b0;
-            fail      <= '0;
         end else if ((state == STATE_IDLE) & start_rise) begin
             bist_done <= 1'b0;
         end else if ((state == STATE_RUN) & all_done) begin
             bist_done <= 1'b1;
-            fail      <= slice_fail;
+        end
+    end
+
+    // The fail bits have no reset and load only at the edge that sets done.
+    // A core reset clears done while the TAP's synchronized copy is still
+    // high, so the bits must not change then. The TAP masks them while its
+    // done is low.
+    always_ff @(posedge clk) begin
+        if (reset_n & (state == STATE_RUN) & all_done) begin
+            fail <= slice_fail;
         end
     end
 

@@ -9,6 +9,7 @@ module top_tap (
     input  logic        tms,
     input  logic        tdi,
     output logic        tdo,
+    output logic        tdo_en,
     input  logic [72:0] bist_status,
     output logic        bist_start
 );
@@ -164,6 +165,15 @@ module top_tap (
             tdo <= dr[0];
         end else begin
             tdo <= 1'b0;
+        end
+    end
+
+    // pad driver enable, high exactly while Shift-IR or Shift-DR shifts
+    always_ff @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            tdo_en <= 1'b0;
+        end else begin
+            tdo_en <= (state == SHIFT_IR) | (state == SHIFT_DR);
         end
     end
 
