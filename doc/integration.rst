@@ -138,8 +138,8 @@ as follows.
    and then hold ``qc_ready`` and ``etf_ready`` at 0, and FX_RATE writes and
    slice accesses by APB are held with wait states until the run ends. The
    slices start once every quote change sent has left their FIFOs.
-3. Wait at least 2.9 us (2,800 ``clk`` cycles). The ``bist`` run measures
-   about 2,630 cycles.
+3. Wait at least 2.9 us (2,800 ``clk`` cycles). With idle slices done is
+   set about 2,570 cycles after the start register rises (``bist`` run).
 4. Load MBIST_STATUS (``1001``) and shift its 73 bits, repeating until bit 0
    (done) is 1. Bit ``1 + 9s + k`` is 1 when macro ``k`` of slice ``s``
    failed, with ``k`` in the order of the specification, section 10.2.

@@ -191,19 +191,20 @@ following table gives, for each kind of access with nothing in its way, the
 edge at which ``cfg_ack`` is first sampled as 1, counted from the edge E that
 samples ``cfg_valid``.
 
-===========================  ===========  ======================================================
-Target                       Acknowledge  Waits for
-===========================  ===========  ======================================================
-registers 0x400 to 0x404,    E+2          nothing
+===========================  =====================  ======================================================
+Target                       Acknowledge            Waits for
+===========================  =====================  ======================================================
+registers 0x400 to 0x404,    E+2                    nothing
 unmapped words
-index, membership word       E+4          a lookup cycle free of quote changes
-quote or parameter read      E+4          an edge with no drain take pending (section 4.4 of
-                                          the specification)
-quote word write             E+3          a cycle with no ETF quote write to the slice
-parameter word write         E+3          nothing
-sum read or write            E+6          the dispatch stage, which it takes ahead of quotes
-SUM_CLEAR                    E+34         32 cycles of the dispatch stage (``LANES = 2``)
-===========================  ===========  ======================================================
+index, membership word       E+4                    a lookup cycle free of quote changes
+quote or parameter read      E+4                    an edge with no drain take pending (section 4.4 of
+                                                    the specification)
+quote word write             E+3                    a cycle with no ETF quote write to the slice
+parameter word write         E+3                    nothing
+sum read or write            E+6                    the dispatch stage, which it takes ahead of quotes
+SUM_CLEAR                    E+34 (``LANES = 2``),  32 cycles of the dispatch stage, 64 with one lane
+                             E+66 (``LANES = 1``)
+===========================  =====================  ======================================================
 
 A quote word write can wait without bound while an ETF quote reaches the
 slice in every cycle. This is a limitation of the design, and software must
@@ -421,13 +422,16 @@ reference model.
 2. The sequence field is the slice's retired sequence after the write edge of
    a write-back taken into the compare unit, or after the sum-read edge of a
    drain. The sums match that sequence S, or S with the fund's own update
-   from quote change S+1 added.
+   from quote change S+1 added. A sum write or SUM_CLEAR counts at its place
+   in dispatch order, which can fall among the updates of one quote change.
 3. The flags of one fund never go back in sequence.
 4. A fund touched by an update, an ETF quote or an FX change is evaluated at
    or after the change. While flag credits are free and no slice access is
    made, a dirty fund is read by the drain within 2,048 cycles of its mark,
    whatever the lane load. The testbench allows 2,100 cycles from an ETF
-   quote to its flag.
+   quote to its flag. While write-backs take every returning credit, the
+   drain waits without bound, so ETF quote and FX change evaluations wait
+   until flags leave faster than tests pass.
 5. With nothing else queued, a quote change gives exactly one evaluation of
    each fund it touched, and a flag only if a test passes.
 6. The cause is 1 for a write-back taken straight into the compare unit, and

@@ -735,9 +735,10 @@ With ``test_mode`` = 1 every synchronizer is bypassed, and each reset pin acts
 directly as its domain's synchronized reset. With ``scan_en`` = 0 and the
 reset pins high the design then works as in functional use. The raw ``rst_n``
 pin is the core reset, so ``qc_ready``, ``etf_ready`` and ``flag_valid`` fall
-at the third ``clk`` edge after its assertion and the links leave reset at the
-third edge after its release, and the APB side answers core accesses with
-``apb_pslverr`` while the pin is low.
+at the third ``clk`` edge after its assertion. After its release ``qc_ready``
+and ``etf_ready`` rise at the third ``clk`` edge, and the first transfer is
+made at the fourth. The APB side answers core accesses with ``apb_pslverr``
+while the pin is low.
 
 9 Modes
 =======
@@ -793,9 +794,9 @@ k = 0 to 15    ``scan_in[k]``      chain k of slices 0, 1, 2, 3, 4, 5, 6, 7 in t
 =============  ==================  ======================================================  ===================
 
 Every passage from one clock tree to another (slice to slice, and ``pclk`` to
-``clk`` at the top) therefore passes a lockup latch. In the RTL the scan ports
-are unconnected and ``scan_out`` is tied to 0, and scan is inserted by the
-flow.
+``clk`` at the top) therefore passes a lockup latch. In the RTL the top wires
+channels 0 to 15 through the slices, and each slice ties its ``scan_out`` to
+0, so ``scan_out`` is 0 until the flow inserts scan.
 
 Outside shift every SE pin is held at 0 by ``scan_en``, and each ``scan_in``
 bit loads only scan inputs (the SI pin of a chain's first flop, or a slice's
@@ -850,12 +851,16 @@ A run is started by a 0 to 1 change of the TAP's start register (section
 A start register that is still 1 when the core leaves reset does not start a
 new run. A new run needs the register to be written to 0 and then to 1.
 
-The engine makes 10 operations at each of 256 addresses, about 2,570 cycles
-in the slices. The ``bist`` run measures about 2,630 cycles from the start to
-CORE_STATUS showing done, and a run takes 2,600 to 2,800 cycles (2.7 to 2.9
-us) with the wait for credits. A passing run leaves every word at 0, which in
-the index is a 64-entry run from entry 0, not an empty one, so every table
-must be reloaded after BIST.
+The engine makes 10 operations at each of 256 addresses. A run lasts from the
+rise of the start register to the done bit, about 2,570 cycles with idle
+slices, plus the time the slices take to empty their quote FIFOs. Traffic is
+let through at the edge that sets done. CORE_STATUS shows done one APB read
+later, since the read crosses to ``clk`` and back. In the testbench's
+``bist`` run, with idle slices, done is set 2,570 cycles after the start
+register rises, and the CORE_STATUS poll first shows it 80 cycles later.
+
+A passing run leaves every word at 0, which in the index is a 64-entry run
+from entry 0, not an empty one, so every table must be reloaded after BIST.
 
 10.3 TAP
 --------
@@ -1328,7 +1333,7 @@ Slice outline and utilization         230 x 58 um,   floorplan R13: 294.7 x 73.7
 Power at peak                         130 mW         sign-off power with the peak window (not run)
 IR drop                               0.5%, 1.9%     sign-off IR with the peak window (not run)
 Skew                                  80, 100 ps     skew script on flat timing (not run)
-BIST run length                       2,600 cycles   ``bist``: about 2,630 cycles
+BIST run length                       2,600 cycles   ``bist``: 2,570 cycles to done
 ====================================  =============  ==============================================
 
 Macro timing and macro power rest on the kit's typical-only views, so the
