@@ -50,6 +50,7 @@ R34   make signoff, ECO steps on R32 route    sign-off    -3.9      -10.5       
 R35   top clock-leaf stage, stopped           DRT         --        --          --          1,526   22     --             r35_top_clock_stage_trial
 R36   top ECO, slew margins, mid-wire buffer  sign-off    -8.8      -11.2       -3.0        1,526   2      --             r36_top_eco_slew_margins
 R37   top tree stage, wire buffers moved      GR          +14.4     0           -18.0       1,544   --     --             r37_top_tree_wire_buffers
+R38   make signoff on the R37 tree stage      sign-off    -5.0      --          +1.0        --      3      3,387          r38_make_signoff_tree_stage_route
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -103,3 +104,6 @@ R37 is R32's placement with the tree stage's change, run in a checkout of
 its own through the route stage's global route; its figures are the route
 stage's after its repair and balance on the global route (TNS at SS, hold
 at FF), and no detailed route ran.
+R38 rebuilt the top from its tree stage through sign-off with ``make
+signoff``. Its figures are sign-off's from ``runs/signoff.csv``, its DRC
+count is the ECO router's, and its reports were lost with the machine.

@@ -5,19 +5,19 @@ milvus_nav,bench_peak_end_ns,15580
 milvus_nav,bench_peak_start_ns,7377
 milvus_nav,bench_quotes_per_kcycle,988.6
 milvus_nav,bench_updates_per_kcycle,1977.3
-milvus_nav,cell_area_um2,3419.9
+milvus_nav,cell_area_um2,3386.77
 milvus_nav,core_area_um2,207055
 milvus_nav,die_area_um2,209170
 milvus_nav,excepted_endpoints,4367
 milvus_nav,exceptions,25
-milvus_nav,hold_slack_ns,-0.002788
+milvus_nav,hold_slack_ns,0.000987
 milvus_nav,max_delays_ns,31.024
 milvus_nav,period_ns,1.024
-milvus_nav,power_mw,265.704
-milvus_nav,setup_slack_ns,-0.003871
+milvus_nav,power_mw,265.647
+milvus_nav,setup_slack_ns,-0.004999
 milvus_nav,synth_cells,15368
 milvus_nav,timed_endpoints,61833
-milvus_nav,wire_length_um,406368
+milvus_nav,wire_length_um,405330
 nav_slice,bench_cycles,18573
 nav_slice,bench_flag_latency_cycles,18
 nav_slice,bench_peak_end_ns,15580
