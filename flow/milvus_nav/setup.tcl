@@ -6,7 +6,7 @@
 set design          milvus_nav
 set slice_master    nav_slice
 set clock_period_ps 1024
-set thread_count    8
+set thread_count    12
 
 # ----------------------------------------------------------------------------
 # Synthesis
