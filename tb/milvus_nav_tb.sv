@@ -22,6 +22,7 @@ module milvus_nav_tb;
   logic         tms         = 1'b1;
   logic         tdi         = 1'b0;
   wire          tdo;
+  wire          tdo_en;
   logic         qc_valid    = 1'b0;
   wire          qc_ready;
   logic [127:0] qc_data     = '0;
@@ -207,7 +208,7 @@ module milvus_nav_tb;
     val_rec_t    hist         [2048][$];
     logic [63:0] param_cur    [512];
     bit          param_known  [512];
-    logic [47:0] quote_cur    [512];
+    logic [63:0] quote_cur    [512];
     bit          quote_known  [512];
     logic [3:0]  cur_tab      [512];
     bit          cur_known    [512];
@@ -259,6 +260,7 @@ module milvus_nav_tb;
     int unsigned retire_model [8];
     int unsigned flags_model  [8];
     bit          bist_done_model = 1'b0;
+    logic [71:0] bist_fail_model = '0;
 
     // link counters
     longint      qc_accepted  = 0;
@@ -389,7 +391,7 @@ module milvus_nav_tb;
     function eval_t evaluate_now(int g);
       sum_rec_t r;
       r = sum_hist[g][$];
-      return evaluate(r.bid, r.ask, fx_cur[param_cur[g][55:52]], param_cur[g], quote_cur[g]);
+      return evaluate(r.bid, r.ask, fx_cur[param_cur[g][55:52]], param_cur[g], quote_cur[g][47:0]);
     endfunction
 
     function string flag_text(logic [95:0] f);
@@ -519,7 +521,7 @@ module milvus_nav_tb;
       g = int'(w[56:48]);
       value_set(512 + g, {16'd0, w[47:0]}, cyc);
       value_settle(512 + g, cyc + 16);
-      quote_cur[g]   = w[47:0];
+      quote_cur[g]   = {16'd0, w[47:0]};
       quote_known[g] = 1'b1;
       count_event(g, 2);
       last_etf_cyc[g] = cyc;
@@ -626,7 +628,7 @@ module milvus_nav_tb;
           unchecked++;
         end else begin
           eval_t e;
-          e = evaluate(base.bid, base.ask, fx_cur[param_cur[g][55:52]], param_cur[g], quote_cur[g]);
+          e = evaluate(base.bid, base.ask, fx_cur[param_cur[g][55:52]], param_cur[g], quote_cur[g][47:0]);
           fail($sformatf("flag matches no state at its sequence: %s; model at that sequence: flag %0d create %0d redeem %0d margin %0d (bid %0d ask %0d%s)",
                          flag_text(f), e.flag, e.create, e.redeem, e.margin,
                          $signed(base.bid), $signed(base.ask), have_alt ? ", next update also tried" : ""));
@@ -731,7 +733,7 @@ module milvus_nav_tb;
               if (pv.t_to < last_ev_cyc[g])
                 continue;
               r = sum_hist[g][$];
-              e = evaluate(r.bid, r.ask, fx_cur[pv.value[55:52]], pv.value, quote_cur[g]);
+              e = evaluate(r.bid, r.ask, fx_cur[pv.value[55:52]], pv.value, quote_cur[g][47:0]);
               if (e.flag)
                 flagging++;
               else
@@ -1151,7 +1153,7 @@ module milvus_nav_tb;
         g = s * 64 + addr % 64;
         if (addr >= C_QUOTE && addr < C_QUOTE + 64) begin
           value_set(512 + g, {16'd0, data[47:0]}, cyc);
-          quote_cur[g]   = data[47:0];
+          quote_cur[g]   = data;
           quote_known[g] = 1'b1;
         end else if (addr >= C_PARAM && addr < C_PARAM + 64) begin
           value_set(g, data, cyc);
@@ -1249,7 +1251,7 @@ module milvus_nav_tb;
         return {{18{r.ask[45]}}, r.ask};
       end else if (addr < C_PARAM) begin
         known = quote_known[g];
-        return {16'd0, quote_cur[g]};
+        return quote_cur[g];
       end else if (addr < C_PARAM + 64) begin
         known = param_known[g];
         return param_cur[g];
@@ -1284,8 +1286,8 @@ module milvus_nav_tb;
         fail($sformatf("%s: slice %0d STATUS 0x%08h, quote FIFO and dirty set should be empty", what, s, data[31:0]));
       if (data[0] !== bist_done_model)
         fail($sformatf("%s: slice %0d STATUS bist_done %0d, expected %0d", what, s, data[0], bist_done_model));
-      if (data[0] && data[9:1] != 0)
-        fail($sformatf("%s: slice %0d STATUS bist_fail 0x%03h", what, s, data[9:1]));
+      if (data[0] && data[9:1] != bist_fail_model[9 * s +: 9])
+        fail($sformatf("%s: slice %0d STATUS bist_fail 0x%03h, expected 0x%03h", what, s, data[9:1], bist_fail_model[9 * s +: 9]));
     endtask
 
     task counters_check(string what);
@@ -1361,14 +1363,19 @@ module milvus_nav_tb;
       endcase
     endfunction
 
-    // tdo is set at a falling edge and must be 0 unless that edge was in a shift state
+    // tdo and tdo_en are set at a falling edge, from the state at that edge
     function void tap_edge();
+      bit shifting;
       if (!trst_n) begin
         tap_state     = S_TLR;
         tap_neg_state = -1;
       end else begin
-        if (tap_checks && tap_neg_state >= 0 && tap_neg_state != S_SHDR && tap_neg_state != S_SHIR && tdo !== 1'b0)
+        shifting = (tap_neg_state == S_SHDR) || (tap_neg_state == S_SHIR);
+        if (tap_checks && tap_neg_state >= 0 && !shifting && tdo !== 1'b0)
           fail($sformatf("tdo is %b outside Shift-DR and Shift-IR (state %0d)", tdo, tap_neg_state));
+        if (tap_checks && tdo_en !== shifting)
+          fail($sformatf("tdo_en is %b %s, expected %b", tdo_en,
+                         (tap_neg_state < 0) ? "after trst_n" : $sformatf("after a falling edge of tck in state %0d", tap_neg_state), shifting));
         tap_state = tap_next(tap_state, tms);
       end
     endfunction
@@ -1386,6 +1393,19 @@ module milvus_nav_tb;
     function void tdo_change();
       if (tap_checks && trst_n && $realtime != last_trst_off && !(tck == 1'b0 && $realtime == last_negedge))
         fail($sformatf("tdo changed to %b away from a falling edge of tck", tdo));
+    endfunction
+
+    function void tdo_en_change();
+      if (!trst_n && tdo_en !== 1'b0)
+        fail($sformatf("tdo_en changed to %b while trst_n is low", tdo_en));
+      else if (tap_checks && trst_n && $realtime != last_trst_off && !(tck == 1'b0 && $realtime == last_negedge))
+        fail($sformatf("tdo_en changed to %b away from a falling edge of tck", tdo_en));
+    endfunction
+
+    // trst_n clears tdo_en at once, with or without tck
+    function void trst_low_check();
+      if (!trst_n && tdo_en !== 1'b0)
+        fail($sformatf("tdo_en is %b 1 ns into trst_n", tdo_en));
     endfunction
 
     task tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
@@ -2643,7 +2663,7 @@ module milvus_nav_tb;
         config_fund(s, 60, K_SILENT, 9);
         slice_write(s, 200, {$urandom, $urandom});
         slice_write(s, 'h100 + 450, {$urandom, $urandom});
-        slice_write(s, C_QUOTE + 61, {16'd0, quote_for_kind(K_RANDOM)});
+        slice_write(s, C_QUOTE + 61, {16'($urandom), quote_for_kind(K_RANDOM)});
       end
       for (int s = 0; s < 8; s++) begin
         slice_check(s, C_PARAM + 60, "parameter word");
@@ -2653,11 +2673,59 @@ module milvus_nav_tb;
         slice_check(s, C_QUOTE + 20, "quote word written by the ETF link");
       end
 
+      // quote word bits 63:48
+      apb_write_ok(A_SLICE_SEL, 32'h0);
+      sel_cache = 0;
+      apb_write_ok(A_WDATA_HI, 32'hFFFF_E22E);
+      wdata_hi_cache = 32'hFFFF_E22E;
+      wdata_hi_valid = 1'b1;
+      cfg_begin(0, C_QUOTE + 55, 64'hFFFF_E22E_6854_36A0);
+      apb_write_ok(A_SLICE + 16'(4 * (C_QUOTE + 55)), 32'h6854_36A0);
+      cfg_end(0, C_QUOTE + 55, 64'hFFFF_E22E_6854_36A0);
+      apb_read_check(A_SLICE + 16'(4 * (C_QUOTE + 55)), 32'h6854_36A0, 32'hFFFF_FFFF, "quote word 0.55 [31:0]");
+      apb_read_check(A_RDATA_HI, 32'hFFFF_E22E, 32'hFFFF_FFFF, "quote word 0.55 [63:32] in RDATA_HI");
+      slice_write(0, C_QUOTE + 14, {16'hA5C3, quote_for_kind(K_SILENT)});
+      slice_check(0, C_QUOTE + 14, "quote word 0.14 written by configuration");
+      push_etf(14, quote_for_kind(K_SILENT));
+      wait_etf_drained();
+      wait_cycles(8);
+      slice_check(0, C_QUOTE + 14, "quote word 0.14 after an ETF quote");
+
+      // An ETF quote for the fund in every cycle puts a write of the word at
+      // every edge, so the read takes the same-edge forward path.
+      slice_write(0, C_QUOTE + 14, {16'h5A3C, quote_for_kind(K_SILENT)});
+      begin
+        logic [47:0] streamed [$];
+        logic [31:0] low;
+        logic [31:0] high;
+        int          left;
+        bit          found;
+        for (int i = 0; i < 300; i++) begin
+          streamed.push_back(quote_for_kind(K_SILENT));
+          push_etf(14, streamed[i]);
+        end
+        wait_cycles(10);
+        apb_read_ok(A_SLICE + 16'(4 * (C_QUOTE + 14)), low);
+        left = etf_queue.size();
+        apb_read_ok(A_RDATA_HI, high);
+        if (left == 0)
+          fail("bench: the ETF stream ended before the quote word was read");
+        found = 1'b0;
+        foreach (streamed[i])
+          if ({high, low} == {16'd0, streamed[i]})
+            found = 1'b1;
+        if (!found)
+          fail($sformatf("quote word 0.14 read during an ETF stream to the fund: 0x%08h_%08h is no streamed quote with [63:48] = 0", high, low));
+        wait_etf_drained();
+      end
+      wait_cycles(8);
+      slice_check(0, C_QUOTE + 14, "quote word 0.14 after an ETF stream");
+
       // Quote-word writes meet a stream of ETF quotes into the same slice.
       // The stream goes to the silent funds, so the configuration value
       // must stand once it ends. The write reaches the slice about 30 cycles
       // into the stream, and 64 words keep it there with room to spare.
-      set_wdata_hi({16'd0, 16'($urandom)});
+      set_wdata_hi($urandom | 32'h8000_0000);
       for (int s = 0; s < 8; s++) begin
         logic [63:0] word;
         word = {wdata_hi_cache, $urandom};
@@ -3061,6 +3129,10 @@ module milvus_nav_tb;
       int          funds [$];
       logic [3:0]  codes [4];
       watchdog_us = 60.0;
+`ifdef BENCH_BIST_FAULT
+      bist_fail_model[9 * 5 + 2] = 1'b1;
+      note("slice 5 u_member1 read data bit 37 stuck at 1");
+`endif
       power_on(1'b0);
 
       // instructions other than BIST
@@ -3110,13 +3182,13 @@ module milvus_nav_tb;
         fail("MBIST_STATUS does not show done");
       for (int s = 0; s < 8; s++)
         for (int k = 0; k < 9; k++)
-          if (status[1 + 9 * s + k] !== 1'b0)
-            fail($sformatf("BIST failed slice %0d macro %0d", s, k));
+          if (status[1 + 9 * s + k] !== bist_fail_model[9 * s + k])
+            fail($sformatf("BIST fail bit of slice %0d macro %0d is %b, expected %b", s, k, status[1 + 9 * s + k], bist_fail_model[9 * s + k]));
       bist_done_model = 1'b1;
       for (int s = 0; s < 8; s++) begin
         logic [63:0] wide;
         slice_read(s, C_STATUS, wide);
-        if (wide[0] !== 1'b1 || wide[9:1] != 0)
+        if (wide[0] !== 1'b1 || wide[9:1] != bist_fail_model[9 * s +: 9])
           fail($sformatf("slice %0d STATUS after BIST: 0x%08h", s, wide[31:0]));
       end
 
@@ -3135,7 +3207,7 @@ module milvus_nav_tb;
         core_status_check(2'b01, "CORE_STATUS after trst_n following BIST");
       end
       tap_mbist_status(status);
-      if (status[0] !== 1'b1 || status[72:1] != 0)
+      if (status[0] !== 1'b1 || status[72:1] != bist_fail_model)
         fail("MBIST_STATUS changed after trst_n");
 
       // BIST overwrote every table: reload and run one quote
@@ -3162,6 +3234,34 @@ module milvus_nav_tb;
       end
       checkpoint_check("quote after BIST", 1'b1);
       counters_check("bist end");
+
+      // Core reset with done high. The top clears done 5 to 7 clk edges
+      // after rst_n falls, and the TAP's synchronized done stays 1 for two
+      // more rising edges of tck. rst_n falls 26 ns before the capture edge
+      // (the third rising edge of tck from here), so the capture lands in the
+      // middle of that 40 ns window.
+      tap_set_ir(IR_MBIST_STATUS);
+      @(posedge tck);
+      fork
+        tap_dr(73, {7'd0, 73'($urandom)}, out);
+        begin
+          #34.0;
+          core_reset_assert();
+        end
+      join
+      status = out[72:0];
+      if (status[0] !== 1'b1)
+        fail("bench: the MBIST_STATUS capture after rst_n missed the window of the synchronized done");
+      else if (status[72:1] != bist_fail_model)
+        fail($sformatf("MBIST_STATUS captured with done high after rst_n shows fail bits 0x%018h, the run's are 0x%018h",
+                       status[72:1], bist_fail_model));
+      core_reset_release();
+      wait_link_ready();
+      wait_cycles(100);
+      tap_mbist_status(status);
+      if (status[0] !== 1'b0 || status[72:1] != 0)
+        fail($sformatf("MBIST_STATUS after a core reset: done %b, fail bits 0x%018h", status[0], status[72:1]));
+      core_status_check(2'b00, "CORE_STATUS after a core reset following BIST");
     endtask
 
     // ==========================================================================
@@ -3328,6 +3428,7 @@ module milvus_nav_tb;
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),
+    .tdo_en      (tdo_en),
     .qc_valid    (qc_valid),
     .qc_ready    (qc_ready),
     .qc_data     (qc_data),
@@ -3443,5 +3544,20 @@ module milvus_nav_tb;
   always @(tdo)
     if (bench != null)
       bench.tdo_change();
+
+  always @(tdo_en)
+    if (bench != null)
+      bench.tdo_en_change();
+
+  always @(negedge trst_n) begin
+    #1.0;
+    if (bench != null)
+      bench.trst_low_check();
+  end
+
+`ifdef BENCH_BIST_FAULT
+  initial
+    force dut.u_slice5.u_member1.u_macro.rd_out[37] = 1'b1;
+`endif
 
 endmodule

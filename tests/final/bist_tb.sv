@@ -43,6 +43,7 @@ module bist_tb;
     logic         tms     = 1'b1;
     logic         tdi     = 1'b0;
     wire          tdo;
+    wire          tdo_en;
     wire          qc_ready;
     wire          etf_ready;
     wire          flag_valid;
@@ -68,6 +69,7 @@ module bist_tb;
         .tms         (tms),
         .tdi         (tdi),
         .tdo         (tdo),
+        .tdo_en      (tdo_en),
         .qc_valid    (1'b0),
         .qc_ready    (qc_ready),
         .qc_data     (128'b0),

@@ -33,6 +33,7 @@ module reset_tb;
     logic         tms;
     logic         tdi;
     wire          tdo;
+    wire          tdo_en;
     logic         qc_valid;
     wire          qc_ready;
     logic [127:0] qc_data;
@@ -65,6 +66,7 @@ module reset_tb;
         .tms         (tms),
         .tdi         (tdi),
         .tdo         (tdo),
+        .tdo_en      (tdo_en),
         .qc_valid    (qc_valid),
         .qc_ready    (qc_ready),
         .qc_data     (qc_data),
@@ -156,6 +158,7 @@ module reset_tb;
     always @(tck) begin
         if (checking) begin
             check_known("tdo", {7'b0, tdo});
+            check_known("tdo_en", {7'b0, tdo_en});
         end
     end
 
@@ -298,8 +301,8 @@ module reset_tb;
         end
 
         repeat (100) @(posedge clk);
-        $display("qc_ready %b  etf_ready %b  flag_valid %b  apb_pready %b  apb_pslverr %b  tdo %b",
-                 qc_ready, etf_ready, flag_valid, apb_pready, apb_pslverr, tdo);
+        $display("qc_ready %b  etf_ready %b  flag_valid %b  apb_pready %b  apb_pslverr %b  tdo %b  tdo_en %b",
+                 qc_ready, etf_ready, flag_valid, apb_pready, apb_pslverr, tdo, tdo_en);
         $display("slice qb_credit %b  eq_ready %b  cfg_ack %b  fl_valid %b  bist_done %b",
                  qb_credit, eq_ready, cfg_ack, fl_valid, bist_done);
         if (unknowns == 0 && other_errors == 0) begin
