@@ -14,7 +14,7 @@ CI_OUT  := build/ci
 -include flow/checks/checks.mk
 -include tests/final/final.mk
 
-.PHONY: ci ci-steps lock model-test function function-nav_slice function-milvus_nav \
+.PHONY: ci ci-steps lock model-test bist-fault function function-nav_slice function-milvus_nav \
         mutants mutants-nav_slice mutants-milvus_nav coverage \
         early early-nav_slice early-milvus_nav
 
@@ -29,7 +29,7 @@ CI_OUT  := build/ci
 ci:
 	$(MAKE) --no-print-directory ci-steps SLICE_VIEW_STAGE=place TOP_SLICE_VIEWS=build/nav_slice/views
 
-ci-steps: lock model-test reset-sim function mutants coverage place-nav_slice views-nav_slice early check-floorplan
+ci-steps: lock model-test reset-sim bist-fault function mutants coverage place-nav_slice views-nav_slice early check-floorplan
 
 lock:
 	$(SIGNOFF) lock
@@ -40,6 +40,11 @@ model-test:
 # -----------------------------------------------------------------------------
 # RTL, bench, coverage and mutants
 # -----------------------------------------------------------------------------
+
+# The bench's bist run with a stuck macro read bit, which the sign-off bench
+# can't force
+bist-fault:
+	tb/run_bist_fault.sh
 
 function: function-nav_slice function-milvus_nav
 

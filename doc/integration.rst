@@ -51,7 +51,8 @@ Edge           Pins
 =============  ===============================================================================
 bottom         ``clk``, ``qc_*``, ``etf_*``, ``flag_*``
 top            ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``tck``, ``trst_n``, ``tms``,
-               ``tdi``, ``tdo``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+               ``tdi``, ``tdo``, ``tdo_en``, ``test_mode``, ``scan_en``, ``scan_in``,
+               ``scan_out``
 =============  ===============================================================================
 
 The supply nets are ``VDD`` and ``VSS``, taken from bumps on a 50 um

@@ -34,6 +34,7 @@ Port                Dir    Width  Clock     Function
 ``tms``             in     1      tck       TAP mode select
 ``tdi``             in     1      tck       TAP data in
 ``tdo``             out    1      tck       TAP data out, changes on the falling edge
+``tdo_en``          out    1      tck       TDO pad enable, 1 while Shift-IR or Shift-DR shifts
 ``qc_valid``        in     1      clk       quote change valid
 ``qc_ready``        out    1      clk       quote change ready, from a flop
 ``qc_data``         in     128    clk       quote change word
@@ -106,8 +107,11 @@ slice selected by ``SLICE_SEL``, or to all eight slices for a write with
 ----------------------
 
 The TAP is an IEEE 1149.1 TAP without a boundary register. ``tdo`` changes on
-the falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR. Data
-registers shift least significant bit first toward ``tdo``.
+the falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR.
+``tdo_en`` enables the chip's TDO driver. It comes from a flop on the falling
+edge of ``tck``, is 1 exactly while Shift-IR or Shift-DR is shifted, and is
+cleared by ``trst_n``. Data registers shift least significant bit first toward
+``tdo``.
 
 ``test_mode`` and ``scan_en`` are 0 in functional use. With ``test_mode`` = 1
 each reset pin drives its domain's reset directly, without its synchronizer.
@@ -305,25 +309,27 @@ of the core reset are those of the specification, section 8.2.
 ===========  ======================================================================================
 Reset        Outcome at the ports
 ===========  ======================================================================================
-``rst_n``    ``qc_ready``, ``etf_ready`` and ``flag_valid`` are 0 from the fifth ``clk`` edge
-             after assertion (sixth if the assertion falls close to an edge), one edge before the
-             logic behind them is reset, and they stay 0 until the core leaves reset.
-             ``qc_ready`` and ``etf_ready`` rise at the seventh edge after release (or eighth),
-             and the first transfer can be made at the next edge, the first at which the slices
-             run. Queued quote changes, flags and dirty marks are lost, sums, tables and
-             parameter words are kept, the currency tables return to currency 0, the FX rates to
-             1.0 and the counters to 0. A core access that is waiting or starts while the APB side
-             sees the core in reset ends with ``apb_pslverr``, and a slice write in flight may or
-             may not have been made. The APB side sees the core out of reset about four ``pclk``
-             cycles after the links. The pclk registers are kept. A run of BIST stops, and the
-             done bit reads 0.
+``rst_n``    ``qc_ready``, ``etf_ready`` and ``flag_valid`` are 0 from the fifth ``clk`` edge after
+             assertion (sixth if the assertion falls close to an edge), one edge before the logic
+             behind them is reset, and they stay 0 until the core leaves reset. ``qc_ready`` and
+             ``etf_ready`` rise at the seventh edge after release (or eighth), and the first
+             transfer can be made at the next edge, the first at which the slices run. Queued quote
+             changes, flags and dirty marks are lost, sums, tables and parameter words are kept,
+             the currency tables return to currency 0, the FX rates to 1.0 and the counters to 0. A
+             core access that is waiting or starts while the APB side sees the core in reset ends
+             with ``apb_pslverr``, and a slice write in flight may or may not have been made. The
+             APB side sees the core out of reset about four ``pclk`` cycles after the links. The
+             pclk registers are kept. A run of BIST stops, and the done bit reads 0, in
+             MBIST_STATUS after up to two ``tck`` edges. The fail bits are kept, and MBIST_STATUS
+             masks them while its done bit is 0.
 ``presetn``  The APB side gives no ``apb_pready`` while in reset, and an access held through the
              end of reset is then served. SLICE_SEL, WDATA_HI and RDATA_HI return to 0. An access
              cut by the reset is abandoned. A slice access already sent completes in the slice,
              and its acknowledge is waited for and discarded before the next slice access is
              sent. An FX change already sent stands. The core and its links run on.
 ``trst_n``   The TAP enters Test-Logic-Reset with IDCODE selected, without ``tck``, and the start
-             register is cleared. A BIST run in progress runs to its end. The core and APB run on.
+             register, ``tdo`` and ``tdo_en`` are cleared. A BIST run in progress runs to its end.
+             The core and APB run on.
 ===========  ======================================================================================
 
 With all three asserted together each domain behaves as above. A start

@@ -674,7 +674,8 @@ APB reset                   pclk to clk     handshake reset, low while either re
                                             asserted, through a clk reset synchronizer
 BIST start                  tck to clk      two-stage synchronizer of the start register
 BIST done                   clk to tck      two-stage synchronizer
-BIST fail bits              clk to tck      taken only while the synchronized done is 1
+BIST fail bits              clk to tck      no reset, loaded only with done, taken only
+                                            while the synchronized done is 1
 ==========================  ==============  ===================================================
 
 8.2 Resets
@@ -713,10 +714,10 @@ until then. The effect and minimum length of each reset are given below.
 ===========  =====================================================  ==============  ======================================================
 Reset        Clears                                                 Minimum         Reason
 ===========  =====================================================  ==============  ======================================================
-``rst_n``    all core flops of the top and the slices, the FX       64 clk cycles   The APB side sees the reset through its pclk
-             rates, the currency tables, both ends of the APB                       synchronizer and alignment flops and clears its end
-             handshake, the record of an outstanding slice                          of the handshake within four pclk cycles (40 ns, 39
-             access                                                                 clk cycles), and the core end follows within three
+``rst_n``    all core flops of the top and the slices but the       64 clk cycles   The APB side sees the reset through its pclk
+             BIST fail bits, the FX rates, the currency tables,                     synchronizer and alignment flops and clears its end
+             both ends of the APB handshake, the record of an                       of the handshake within four pclk cycles (40 ns, 39
+             outstanding slice access                                               clk cycles), and the core end follows within three
                                                                                     clk cycles. 64 cycles cover this and the spine
                                                                                     pipeline.
 ``presetn``  the APB slave and its registers, both ends of the      4 pclk cycles   Assertion reaches the pclk flops after the two
@@ -869,8 +870,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset
 selects IDCODE and clears the start register, and Capture-IR loads
 ``4'b0001``. The instruction register and the start register take their new
 values on the falling edge of ``tck``. TDO changes on the falling edge of
-``tck`` and is 0 outside Shift-IR and Shift-DR. The instructions are listed
-below.
+``tck`` and is 0 outside Shift-IR and Shift-DR. The TDO pad's enable
+(``tdo_en``) comes from a flop on the falling edge of ``tck``, is 1 exactly
+while Shift-IR or Shift-DR is shifted, and is cleared by ``trst_n``. The
+instructions are listed below.
 
 ================  =========  ======  ================================================================
 Instruction       Code       Bits    Data register
@@ -884,7 +887,10 @@ BYPASS            1111       1       bypass, also selected by every other code
 ================  =========  ======  ================================================================
 
 The done bit reaches ``tck`` through a two-stage synchronizer, and the fail
-bits read 0 while the synchronized done bit is 0.
+bits read 0 while the synchronized done bit is 0. The fail bits have no reset
+and load only at the edge that sets done. A core reset clears done, but the
+synchronized copy stays 1 for up to two more ``tck`` edges, and the fail bits
+it unmasks are still those of the run that set done.
 
 11 Floorplan
 ============
@@ -1302,13 +1308,14 @@ reset_apb          ``presetn`` alone in mid-access, with a slice access outstand
 reset_tap          ``trst_n`` alone, with ``tck`` stopped
 reset_all          all resets together, from a random state
 config             every table and register, sum clear and sum accesses against updates,
-                   quote word writes during an ETF quote stream
+                   quote word writes during an ETF quote stream, all 64 bits of a quote
+                   word written by configuration and [63:48] = 0 after an ETF quote
 ordering           back-to-back updates, ETF quotes and FX changes on one fund, the drain
                    wait bound with one bank saturated
 runs               run descriptors: empty, 1 to 63 entries, 64 entries, wrap at entry 1023,
                    FX sweeps after a core reset
-bist               March C- through the TAP, fail bits, TDO on the falling edge, ``trst_n``
-                   after a run
+bist               March C- through the TAP, fail bits, TDO and ``tdo_en`` on the falling
+                   edge, a core reset just before a status capture, ``trst_n`` after a run
 random             random traffic, FX and parameter writes and sum reads against the model
 =================  ==========================================================================
 
@@ -1316,6 +1323,11 @@ A flag is accepted when it matches the evaluation of the fund's sums at the
 flag's sequence, or of those sums with the fund's update from the next quote
 change (section 4.4), with any parameter word, quote word and FX rate in force
 between the quote change and the flag.
+
+The bench cannot force a fault inside the design, so ``make bist-fault``
+builds it once more with a stuck read bit in one macro model of slice 5 and
+runs ``bist``. The status captured in the two ``tck`` edges after a core
+reset must still show the run's fail bits with done, and 0 after them.
 
 13.2 Estimates and the runs that replace them
 ---------------------------------------------
