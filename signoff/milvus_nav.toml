@@ -51,6 +51,11 @@ output_ns = [0.0, 0.510]
 name     = ["flag_ready"]
 input_ns = [0.0, 0.410]
 
+# The TDO pad's enable takes the budget of tdo.
+[[timing.port]]
+name      = ["tdo_en"]
+output_ns = [0.0, 10.0]
+
 # In shift the links keep their functional budgets.
 [[timing.port]]
 name     = ["qc_*"]

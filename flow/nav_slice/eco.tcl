@@ -14,7 +14,9 @@ if {[info exists ::env(FLOW_THREADS)]} {
     set_thread_count $flow_threads
 }
 
-set setup_margin      3
+# The reroute after the repair took 4.3 ps off the worst lane path in R40
+# (estimate +3.2 ps, final -1.2 ps), so setup is repaired to 10 ps.
+set setup_margin      10
 set hold_margin       6
 
 # The detailed route of an ECO can stop with DRT-1231, no access point on a
