@@ -563,7 +563,10 @@ foreach net $held_nets {
 # logic as well (scan_out[21] and scan_out[23], R30). Each signal port that
 # meets anything but a single buffer gets a buffer of its own at the port:
 # an input's buffer takes over every load, an output's buffer drives the
-# port alone. The cells are made in the database after the last repair,
+# port alone. The port keeps its own net in both cases, and the other pins
+# move to the new net, since the netlist writer gives a port's name to the
+# net that the port was made on (R40: scan_out[22]'s buffer was left driving
+# a net of its own). The cells are made in the database after the last repair,
 # since the resizer stops with EST-0104 on cells that it did not make, and
 # they are legalized with the other new cells below.
 proc eco_is_buffer {inst} {
@@ -599,17 +602,17 @@ foreach bterm [$block getBTerms] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set buffer_net [odb::dbNet_create $block ${name}_net]
-    if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $buffer_net
-        }
-    } else {
-        $bterm disconnect
-        $bterm connect $buffer_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $buffer_net
     }
-    [$inst findITerm A] connect $port_net
-    [$inst findITerm Y] connect $buffer_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$inst findITerm A] connect $port_net
+        [$inst findITerm Y] connect $buffer_net
+    } else {
+        [$inst findITerm A] connect $buffer_net
+        [$inst findITerm Y] connect $port_net
+    }
     puts "ECO: [$bterm getName] gets $master_name $name"
     incr port_buffers
 }
@@ -757,9 +760,12 @@ puts "ECO: $slice_output_buffers slice output buffers"
 # A driver that no cell of its family brings under the slew target drives a
 # net that the wire rules. In R29 place8758 stood in the spine beside its
 # own driver, 125 um of wire from its three loads in the middle channel
-# (636 ps at the loads). Such a driver is moved halfway along an L from its
-# place to its loads' centre, taking the bend that keeps the midpoint off
-# the slices, so that its input and output nets share the wire.
+# (636 ps at the loads). Such a driver is moved halfway along an L to its
+# loads' centre, taking the bend that keeps the midpoint off the slices, so
+# that its input and output nets share the wire. The L of a buffer or
+# inverter starts at the cell that drives it, because in R40 the moves of
+# place8305 and place8241 from their places left 111 to 118 um of input net
+# on a BUFx2 and an AND2x2 (470 and 328 ps at SS).
 set slice_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $slice_master} {
@@ -800,7 +806,23 @@ dict for {inst_name net_name} $eco_wire_bound {
     if {$count == 0} {
         continue
     }
-    lassign [$inst getLocation] from_x from_y
+    lassign [$inst getLocation] place_x place_y
+    set from_x $place_x
+    set from_y $place_y
+    set master_name [[$inst getMaster] getName]
+    if {[eco_is_buffer $inst] || [string match INV* $master_name]} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set input_driver [[$iterm getNet] getFirstOutput]
+            if {$input_driver ne "NULL"} {
+                set pin_box [$input_driver getBBox]
+                set from_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                set from_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            }
+        }
+    }
     set to_x [expr {$sum_x / $count}]
     set to_y [expr {$sum_y / $count}]
     set half [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / 2.0}]
@@ -840,7 +862,7 @@ dict for {inst_name net_name} $eco_wire_bound {
     $inst setLocation {*}$target
     incr moved_drivers
     puts [format "ECO: %-40s moved from (%.1f, %.1f) to (%.1f, %.1f) um" $inst_name \
-              [ord::dbu_to_microns $from_x] [ord::dbu_to_microns $from_y] \
+              [ord::dbu_to_microns $place_x] [ord::dbu_to_microns $place_y] \
               [ord::dbu_to_microns [lindex $target 0]] [ord::dbu_to_microns [lindex $target 1]]]
 }
 puts "ECO: $moved_drivers wire-bound drivers moved"
@@ -1164,6 +1186,52 @@ if {[catch {detailed_route -droute_end_iter $eco_route_rounds \
     puts "ECO: detailed route stopped on attempt $eco_attempt: $message"
     exit 3
 }
+
+# Violations against the strips go with them. A net that the router leaves
+# against anything else (R40: fl_data[349] shorted to u_slice3's M6
+# obstruction) loses its wires and is routed once more beside the finished
+# nets, with the strips still in place.
+proc eco_violation_nets {report} {
+    set nets {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources] || [string match *obstruction:* $sources]} {
+            continue
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            dict set nets [string map {\\ {}} $name] 1
+        }
+    }
+    close $channel
+    return [dict keys $nets]
+}
+set mended_nets [eco_violation_nets $report_dir/eco_drc.rpt]
+if {[llength $mended_nets] > 0} {
+    puts "ECO: routed again: [join $mended_nets {, }]"
+    set_routing_layers -signal $route_estimate_layers -clock $route_clock_layers
+    global_route -start_incremental
+    foreach name $mended_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: violation report names net $name, which is not in the block"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+    file rename -force $report_dir/eco_drc.rpt $report_dir/eco_drc_first.rpt
+    if {[catch {detailed_route -droute_end_iter $eco_route_rounds \
+                    -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        puts "ECO: detailed route stopped on attempt $eco_attempt: $message"
+        exit 3
+    }
+}
+
 foreach obstruction [concat $strip_obstructions $gap_obstructions] {
     odb::dbObstruction_destroy $obstruction
 }

@@ -14,10 +14,11 @@ if {[info exists ::env(FLOW_THREADS)]} {
     set_thread_count $flow_threads
 }
 
-# The reroute after the repair took 4.3 ps off the worst lane path in R40
-# (estimate +3.2 ps, final -1.2 ps), so setup is repaired to 10 ps.
+# Slew is repaired 5% under the limit, since the reroute of a repaired net
+# can add a little (R40: a stitch pin at 320.1 ps against 320 ps).
 set setup_margin      10
 set hold_margin       6
+set slew_margin       5
 
 # The detailed route of an ECO can stop with DRT-1231, no access point on a
 # pin of a net that the repair did not touch (R13: u_ingress.entry_data[390]_reg/D,
@@ -56,6 +57,11 @@ puts "FLOW eco: [flow_plain_clock_names] clock delay names without backslashes"
 # therefore written by a session of its own and read for each corner.
 flow_step extraction
 set spef [file join $flow_build 5_3_eco_before.spef]
+# The extracted networks are read over placement estimates. A net that the
+# repair changes then gets a new estimate instead of no wire at all, since
+# the extracted network names only the net's old pins (R40: a clone and a
+# pin swap looked 9 ps better than the routed result).
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
@@ -85,12 +91,14 @@ if {$eco_repair} {
         unset_case_analysis [get_ports $port]
     }
     unset_case_analysis [get_pins -of_objects [get_nets bist_busy] -filter "direction == output"]
-    repair_design
+    repair_design -slew_margin $slew_margin
     flow_read_sdc $::env(FLOW_SDC)
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    # A swap keeps the net but moves it to a pin that its extracted network
+    # does not name, so no estimate replaces the missing wire.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
     # Unchanged cells are locked while the new and resized ones are
     # legalized, so that only those move. Unlocked, the legalizer moved the
