@@ -1199,7 +1199,7 @@ proc eco_violation_nets {report} {
             continue
         }
         foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-            dict set nets [string map {\\ {}} $name] 1
+            dict set nets $name 1
         }
     }
     close $channel
@@ -1211,7 +1211,12 @@ if {[llength $mended_nets] > 0} {
     set_routing_layers -signal $route_estimate_layers -clock $route_clock_layers
     global_route -start_incremental
     foreach name $mended_nets {
+        # The report escapes brackets as the database names them, except
+        # in a port's net.
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
         if {$net eq "NULL"} {
             error "eco: violation report names net $name, which is not in the block"
         }
