@@ -373,8 +373,13 @@ proc eco_find_pin {name} {
 
 # The net of a violator, which is a pin or, under the search limit, a port
 # (R38's route: the first ECO stopped on a port that named no pin).
+# A port is looked up first by its name as reported, since a bus port's bit
+# is not found by the escaped name (R41's route: scan_out[21]).
 proc eco_violator_net {name} {
     set pin [eco_find_pin $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
     if {$pin eq ""} {
         set pin [get_ports -quiet [eco_escape $name]]
     }
