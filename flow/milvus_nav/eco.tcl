@@ -378,13 +378,20 @@ proc eco_find_pin {name} {
 proc eco_violator_net {name} {
     set pin [eco_find_pin $name]
     if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-        set pin [get_ports -quiet [eco_escape $name]]
-    }
-    if {$pin eq ""} {
-        error "eco: violator $name names no pin or port"
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            set port [get_ports -quiet [eco_escape $name]]
+        }
+        if {$port eq ""} {
+            error "eco: violator $name names no pin or port"
+        }
+        # The timer gives no net of a port, so the database's is taken,
+        # by the name that the database holds.
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "eco: violator $name is a port without a net"
+        }
+        return [get_nets -quiet [[$bterm getNet] getName]]
     }
     return [get_nets -quiet -of_objects $pin]
 }
