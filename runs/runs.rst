@@ -51,6 +51,8 @@ R35   top clock-leaf stage, stopped           DRT         --        --          
 R36   top ECO, slew margins, mid-wire buffer  sign-off    -8.8      -11.2       -3.0        1,526   2      --             r36_top_eco_slew_margins
 R37   top tree stage, wire buffers moved      GR          +14.4     0           -18.0       1,544   --     --             r37_top_tree_wire_buffers
 R38   make signoff on the R37 tree stage      sign-off    -5.0      --          +1.0        --      3      3,387          r38_make_signoff_tree_stage_route
+R40   make signoff from synthesis, new RTL    sign-off    -156.3    --          -5.8        1,023   2      3,361          r40_make_signoff_quote_tap_rtl
+R41   make signoff: slice ECO, top to route   sign-off    +4.9      0           +4.4        0       0      8,706          r41_make_signoff_slice_eco_top_route
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -107,3 +109,12 @@ at FF), and no detailed route ran.
 R38 rebuilt the top from its tree stage through sign-off with ``make
 signoff``. Its figures are sign-off's from ``runs/signoff.csv``, its DRC
 count is the ECO router's, and its reports were lost with the machine.
+R40 rebuilt both levels from synthesis with ``make`` on new RTL. Its
+figures are the top's sign-off; the setup WNS is ``tdo_en``'s, timed
+against the rising edge of ``tck`` (-26.0 ps among ``clk`` paths), and one
+of the ECO router's two markers is a real short. The slice's sign-off gave
+setup -5.2 ps and hold +4.4 ps, with cell area 8,703 um2.
+R41's figures are the slice's sign-off, with the global-route overflow and
+router count of the slice's route stage (R40's route, unchanged). The top
+was built through its route stage in R41 (global-route overflow 1,016,
+149 router violations) and its ECO stopped before its repairs.

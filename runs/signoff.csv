@@ -23,15 +23,15 @@ nav_slice,bench_peak_end_ns,15580
 nav_slice,bench_peak_start_ns,7377
 nav_slice,bench_quotes_per_kcycle,988.6
 nav_slice,bench_updates_per_kcycle,1977.3
-nav_slice,cell_area_um2,8702.64
+nav_slice,cell_area_um2,8705.59
 nav_slice,core_area_um2,21510.3
 nav_slice,die_area_um2,21748.3
 nav_slice,excepted_endpoints,48
 nav_slice,exceptions,11
 nav_slice,hold_slack_ns,0.004439
 nav_slice,period_ns,1.024
-nav_slice,power_mw,32.9124
-nav_slice,setup_slack_ns,-0.005241
+nav_slice,power_mw,32.9162
+nav_slice,setup_slack_ns,0.004903
 nav_slice,synth_cells,61627
 nav_slice,timed_endpoints,54219
-nav_slice,wire_length_um,419173
+nav_slice,wire_length_um,419119
