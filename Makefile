@@ -88,8 +88,11 @@ early-milvus_nav: milvus_nav-synth macro-power-libs
 # stamps that the top's make is reading. The project's own checks and
 # gate-level simulations run beside the top's sign-off, since they read only
 # the final views and touch no stage stamp. Every step runs even when one
-# before it fails, and the target fails at the end if any did. SIGNOFF_FLAGS
-# passes options such as --record to both runs.
+# before it fails, and the target fails at the end if any did, except that
+# the top's sign-off and the own checks are not run when the top's build
+# failed: the sign-off would build it again, and the checks would read the
+# views of an earlier build. SIGNOFF_FLAGS passes options such as --record
+# to both runs.
 SIGNOFF_OUT   := build/signoff
 SIDE_JOBS     ?= 6
 SIGNOFF_FLAGS ?=
@@ -103,9 +106,14 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT); \
 	$(SIGNOFF) run signoff/nav_slice.toml $(SIGNOFF_FLAGS) -j $(SIDE_JOBS) --out $(SIGNOFF_OUT)/nav_slice \
 	    > $(SIGNOFF_OUT)/nav_slice.log 2>&1 & slice_job=$$!; \
-	step gds-milvus_nav views-milvus_nav || failed=1; \
+	top_built=1; \
+	step gds-milvus_nav views-milvus_nav || { failed=1; top_built=0; }; \
 	wait $$slice_job || failed=1; \
 	cat $(SIGNOFF_OUT)/nav_slice.log; \
+	if [ $$top_built -eq 0 ]; then \
+	    echo "SIGNOFF STEP NOT RUN: signoff-milvus_nav signoff-own, since the top's build failed"; \
+	    exit 1; \
+	fi; \
 	$(MAKE) --no-print-directory signoff-own TOP_SLICE_VIEW=real > $(SIGNOFF_OUT)/own.log 2>&1 & own_job=$$!; \
 	step signoff-milvus_nav || failed=1; \
 	wait $$own_job || { failed=1; echo "SIGNOFF STEP FAILED: signoff-own"; }; \
