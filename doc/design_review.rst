@@ -112,13 +112,14 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
      - TDO changes on the falling edge of ``tck``, so a 10 ns output delay
        from the rising edge left no time in any mode.
      - major
-     - The budget is counted from the falling edge (``-clock_fall``) with a
-       written reason (12.2).
-     - ``bist`` and ``reset_tap``: monitors that TDO changes only on the
-       falling edge of ``tck``. Sign-off timing of the top in every mode
-       (R22): the one endpoint that misses is a ``clk`` clock-gate enable
-       at SS, so ``tdo`` meets its falling-edge budget in every mode and
-       corner; closed by that run.
+     - ``tdo`` and ``tdo_en`` keep the 10 ns budget before the rising
+       edge, which a falling-edge TDO misses by its launch-to-pin delay.
+       The miss is listed with its figure (12.2).
+     - ``bist`` and ``reset_tap``: monitors that TDO and ``tdo_en`` change
+       only on the falling edge of ``tck``. Sign-off timing of the top
+       (R42): ``tdo_en`` misses by
+       136.4 ps at SS, 102.8 ps at TT and 84.0 ps at FF, ``tdo`` by 134.2,
+       101.3 and 82.5 ps; open, as the standard leaves it.
    * - DR-11
      - The compare unit had 6,500 cells for three times a lane's
        partial-product bits, and a 31,000-cell slice would make one lane the
@@ -171,7 +172,10 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
        slice clock pins spread 27.9 ps at SS and 30.3 ps at FF (the whole
        chip 81.9 and 89.2 ps), so the finding is open again. With the
        ECO's row trim on the same route (R34) they spread 7.8 ps at SS and
-       21.5 ps at FF (the whole chip 81.0 and 86.7 ps).
+       21.5 ps at FF (the whole chip 81.0 and 86.7 ps). On the current
+       layout (R42) they lie 3.0 ps apart at SS and 3.9 ps at FF, and the
+       whole chip's registers span 95.0 ps at SS and 82.4 ps at FF, which
+       closes the finding again.
    * - DR-15
      - IR drop was checked at the workload's average power, which includes
        table loading, so a design could pass at that power and exceed 3% at
@@ -246,16 +250,14 @@ way. Testbench runs are named by their ``+test=NAME`` plusarg.
 
 The twelve testbench runs and ``signoff run --early`` are part of CI. The
 trial synthesis record (R1), the placement picture (R3) and both floorplan
-checks come from the flow's runs. Both levels now have a final netlist and
-GDS, built by ``make signoff`` (R19 to R22, and R32 for the top on the
-R31 slice) and, for the top, by the same recipes run by hand (R27, R29,
-R30). On the final netlists the scan shift and reset simulations pass and
-the chains trace as reported (R21, R22, R27, R30, R32), the BIST simulation
-passes (R22, R27, R30, R32), and hold buffers take 2.77% of the slice's cell
-area and 5.25% of the top's (R32, under the 8% budget; R22: 6.30%; R34:
-5.55%). The simulations and chain traces pass again on R34's netlists. The
-slice is signed off on its R31 layout. The top's timing (setup -3.9 ps on
-eight endpoints at SS, hold -2.8 ps at FF on one scan stitch) is open
-(R34). DR-15 is closed by the slice's IR drop on its R31 layout (0.35%)
-and the top's (1.60%, R32), and DR-10 by R22's timing of ``tdo``. DR-14,
-closed by R29's skew, is open again on R32's and R34's row taps.
+checks come from the flow's runs. Both levels have a final netlist and GDS
+on the current RTL, built by ``make signoff``: the slice in R41 and the top
+in R42. The slice is signed off on that layout (SIGNOFF PASS in R41 and
+R42). The top is not: after the ECO's third route attempt its setup misses
+by 30.2 ps at SS, clock-pin slew and slew miss, and two nets are shorted to
+VSS (R42). On the final netlists of R42 the chains trace as reported and
+hold buffers take 2.88% of the slice's cell area and 5.75% of the top's,
+under the 8% budget. DR-15 is closed by the slice's IR drop (0.35%, R41)
+and the top's (1.64%, R42). DR-14 is closed again by R42's skew. DR-10
+stays open with the ``tdo`` and ``tdo_en`` miss that IEEE 1149.1's
+falling-edge TDO leaves.

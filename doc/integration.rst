@@ -73,9 +73,16 @@ Clock      Period         Port budget outside the block
 clk        1.024 ns       ``qc_*`` input 460 ps, ``etf_*`` input 510 ps,
                           ``flag_*`` output 410 ps
 pclk       10 ns          ``apb_*`` input and output 5 ns
-tck        20 ns          ``tms``, ``tdi`` input 10 ns, ``tdo`` output 10 ns
-                          from the falling edge of ``tck``
+tck        20 ns          ``tms``, ``tdi`` input 10 ns, ``tdo`` and ``tdo_en``
+                          output 10 ns before the rising edge of ``tck``,
+                          missed by their launch-to-pin delay
 =========  =============  =====================================================
+
+The TAP changes ``tdo`` and ``tdo_en`` on the falling edge of ``tck``, so the
+board gets 10 ns before the rising edge less their launch-to-pin delay
+(136.4 ps short at SS and 84.0 ps at FF in run R42; specification, section
+12.2). ``tdo_en`` is 1 exactly in
+Shift-IR and Shift-DR and enables the chip's TDO driver.
 
 In the shift mode ``clk`` and ``pclk`` are driven by the tester at 10 ns. The
 clock insertion delay of ``clk`` is stated in the Liberty view. The skew

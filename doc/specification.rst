@@ -1176,12 +1176,17 @@ Ports                           Budget outside the block  Left inside at 1.024 n
 ``flag_*`` outputs              410 ps                    584 ps from the output register
 ``apb_*``                       5 ns                      pclk, 10 ns period
 ``tms``, ``tdi``                10 ns                     tck, 20 ns period
-``tdo``                         10 ns                     from the falling edge of ``tck``
+``tdo``, ``tdo_en``             10 ns                     none, not met
 slice ports                     560 ps                    434 ps to or from the port register
 ==============================  ========================  =======================================
 
-TDO changes on the falling edge of ``tck`` by IEEE 1149.1, so its output budget
-is counted from that edge (``-clock_fall``). Every functional signal between
+TDO and its enable change on the falling edge of ``tck``, as IEEE 1149.1
+requires, and the receiver takes TDO on the rising edge. Both are timed
+against the rising edge with the 10 ns output delay, so the budget ends at
+the launching edge and both ports miss it by their launch-to-pin delay
+(run R42: ``tdo_en`` by 136.4 ps at SS, 102.8 ps at TT and 84.0 ps at
+FF, ``tdo`` by 134.2, 101.3 and 82.5 ps). Only a TDO that changes on the rising edge could meet
+it, and the standard does not allow that. Every functional signal between
 top and slice is registered on both sides, and the slice gives its ports 560 ps
 of outside delay (55% of the period). For hold, a slice's link inputs count
 25 ps of early arrival from outside, because the top drives each of them from
@@ -1276,8 +1281,15 @@ After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The remaining setup misses of the routed slice (R13) are left
 to the ECO stage.
 
-One change has been made to the top's RTL since the freeze, none to the
-slice's. Sign-off's ``equiv`` and ``rtl`` checks of R17 to R22 found the
+Four changes have been made since the freeze, three of them to the top. In
+the slice, a configuration write to a quote word stores all 64 bits, and
+the same-edge forward register carries them, where both held only
+[47:0]. With those 16 more flops the slice's floorplan comes out one row
+taller, 293.976 x 73.980 um, and the top die 617.824 x 338.930 um (R40). In
+the top, the BIST fail bits have no reset and load only with done, so a
+core reset leaves them steady while the TAP's synchronized done bit is 1,
+and the TAP drives ``tdo_en`` from a falling-edge flop. The fourth change
+is older. Sign-off's ``equiv`` and ``rtl`` checks of R17 to R22 found the
 slices' 128 scan inputs tied to 0 in the RTL and wired into the channels by
 the stitching, so the RTL now wires scan channels 0 to 15 through the slices
 in spine order (``scan_in[k]`` to chain k of slices 0 to 7 and on to

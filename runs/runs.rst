@@ -53,6 +53,7 @@ R37   top tree stage, wire buffers moved      GR          +14.4     0           
 R38   make signoff on the R37 tree stage      sign-off    -5.0      --          +1.0        --      3      3,387          r38_make_signoff_tree_stage_route
 R40   make signoff from synthesis, new RTL    sign-off    -156.3    --          -5.8        1,023   2      3,361          r40_make_signoff_quote_tap_rtl
 R41   make signoff: slice ECO, top to route   sign-off    +4.9      0           +4.4        0       0      8,706          r41_make_signoff_slice_eco_top_route
+R42   make signoff from the top's ECO         sign-off    -136.4    -369.9      +1.9        1,016   20     3,364          r42_make_signoff_top_eco
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -118,3 +119,7 @@ R41's figures are the slice's sign-off, with the global-route overflow and
 router count of the slice's route stage (R40's route, unchanged). The top
 was built through its route stage in R41 (global-route overflow 1,016,
 149 router violations) and its ECO stopped before its repairs.
+R42's figures are the top's sign-off: the setup WNS is ``tdo_en``'s
+(-30.2 ps among ``clk`` paths), the TNS is the flat timing's at SS with
+both TAP outputs, and the DRC count is the ECO router's (7 shorts at
+sign-off).
