@@ -195,4 +195,4 @@ corner, so sign-off on the views meets it at +1.9 ps.
 - The ECO's incremental global route of the shorted nets, with
   ``-allow_congestion``, wrote its congestion report (the M6 overflow of
   those nets' region) into the working folder under a garbled name; the
-  file was removed from the checkout by hand.
+  file was deleted and is not kept.
