@@ -148,7 +148,7 @@ on a slice pin.
 =============
 
 ``make signoff-own TOP_SLICE_VIEW=real`` on R42's final netlists and
-parasitics, from 18:35, beside the top's sign-off.
+parasitics, 18:35 to 19:52, beside the top's sign-off.
 
 ==============================  ==============================================
 Check                           R42
@@ -174,9 +174,8 @@ Check                           R42
                                 channels in 3,426 cycles
 ``reset-sim-final``             pass: no control output unknown after reset,
                                 1,451 ns
-``bist-sim-final``              not finished when this record was
-                                written (the Verilator build was still
-                                compiling at 19:40)
+``bist-sim-final``              pass: March C- on all 72 macros, done
+                                2,773 clk cycles after start, 5.550 us
 ==============================  ==============================================
 
 The flat hold miss is on the slices' configuration read path into the

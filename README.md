@@ -78,7 +78,7 @@ typical-only SRAM views, so every such figure is an estimate.
 | Slice routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 DRC markers judged, LVS clean | R40, R41 |
 | Top routing | no overflow, no DRC marker | not met: 1,016 cells of global-route overflow and 149 router violations after the route stage (R41); after the ECO 20 router violations, of which 6 against the ECO's own M6 strips; sign-off finds 7 M6 shorts of three nets, two of them to VSS (`routing` and `lvs` fail), and no judged DRC marker | R41, R42 |
 | Scan chains | 16 a slice within 4 flops, 8 at the top | slice 16 of 395 and 396 flops, top 8 of 622 and 623, channels 0 to 15 through the slices in the RTL, traced in the final netlists, every `scan_in` bit loading only scan pins; every chain shifts in the final netlists (24 channels, 3,426 cycles) | R42, `make check-chains scan-sim-final` |
-| BIST | March C- on all 72 macros through the TAP | not finished on R42's netlists when this was written (R34 passed: 72 macros, 2,773 clk cycles) | R42, `make bist-sim-final` |
+| BIST | March C- on all 72 macros through the TAP | passes on the final netlists: March C- on all 72 macros, done 2,773 clk cycles after start, no macro failing | R42, `make bist-sim-final` |
 | Reset | no control output unknown after reset (four-state) | passes on the final netlists, 1,451 ns simulated | R42, `make reset-sim-final` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 100% of 30 and 100% of 20, top 96.7% of 30 and 100% of 20 | R41, R42, CI |
 | Coverage | 90% lines and branches | passed (slice 99.7% lines, 99.1% branches; top 99.5% and 96.5%) | R41, R42, CI |
