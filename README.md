@@ -35,7 +35,8 @@ clock nets and held long nets included. On that route setup misses by
 30.2 ps at SS on five `clk` endpoints, 75 clock pins are over 60 ps at TT,
 21 pins are over the slew limit at SS, and the router left two nets shorted
 to VSS, which sign-off's `routing` and `lvs` find. Hold meets in every mode
-and corner (+1.9 ps at FF), the row taps lie 3.0 ps apart at SS and 3.9 ps
+and corner at sign-off (+1.9 ps at FF; flat timing finds -7.1 ps at FF on
+the spine's read row), the row taps lie 3.0 ps apart at SS and 3.9 ps
 at FF, and the whole chip's registers span 95.0 ps at SS. `tdo` and
 `tdo_en` miss their 10 ns output budget before the rising edge of `tck` by
 their launch-to-pin delay (-136.4 ps at SS), which a TDO that changes on
