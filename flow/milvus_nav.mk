@@ -96,7 +96,8 @@ TOP_CTS_INPUTS   := $(TOP_OUT)/3_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balanc
                     $(TOP_OUT)/scan_chains.rpt $(TOP_SDC_FILES)
 TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/retap.tcl \
                     $(TOP_FLOW)/setup.tcl flow/lib/clock.tcl $(TOP_SDC_FILES)
-TOP_ECO_INPUTS   := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl \
+TOP_ECO_INPUTS   := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl \
+                    $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/extract.tcl \
                     $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
 TOP_FINAL_INPUTS := $(TOP_OUT)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
                     $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)
@@ -282,11 +283,13 @@ $(TOP_STAMPS)/eco.sha: top-force $(TOP_OUT)/5_route.odb
 	$(call top_stamp,$(TOP_ECO_INPUTS) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST),$(TOP_SLICE_VIEW))
 
 # The ECO exits with status 3 when its detailed route finds a pin without
-# an access point (eco.tcl says how each further attempt differs).
+# an access point. Each further attempt starts from the first one's
+# database before its detailed route and takes the named pins' nets as well
+# (eco.tcl); the sixth is the last.
 $(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
 	@mkdir -p $(TOP_LOGS)
 	@rm -f $(TOP_OUT)/5_3_eco_pins.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4 5 6; do \
 	    echo "eco attempt $$attempt"; \
 	    $(TOP_ENV) ECO_ATTEMPT=$$attempt $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
 	        > $(TOP_LOGS)/5_3_eco_$$attempt.log 2>&1; \

@@ -20,13 +20,27 @@ set eco_hold_margin  5
 # 10, so the rounds stop at 30.
 set eco_route_rounds 30
 
-# As in the slice, the ECO's detailed route can stop with DRT-1231 (a pin
-# without access point) on a net that the repair did not touch. The stage
-# then exits with status 3, the make recipe takes the pins that the router
-# names into 5_3_eco_pins.txt, and the next attempt takes those nets' wires
-# as well; a third attempt reroutes every signal net along its guides.
-set eco_pins_file $out_dir/5_3_eco_pins.txt
+# The ECO's detailed route can stop with DRT-1231 (a pin without access
+# point) on a net that the repair did not touch: the router takes a pin into
+# a worker where that net's old wire meets it, and finds none of the pin's
+# present access points inside the worker. The stage then exits with status
+# 3 and the make recipe takes the pins that the router names into
+# 5_3_eco_pins.txt. The first attempt writes the database as it stands
+# before its detailed route (5_3_eco_groute.odb, with the state that the
+# route needs beside it), and each further attempt starts from there, takes
+# the wires of the named pins' nets as well, and routes again. No attempt
+# reroutes every net, since the other nets' wires are those on which the
+# repair was timed.
+set eco_pins_file   $out_dir/5_3_eco_pins.txt
+set eco_route_odb   $out_dir/5_3_eco_groute.odb
+set eco_route_state $out_dir/5_3_eco_groute_state.tcl
 set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+if {$eco_attempt > 1} {
+    source [file join [file dirname [info script]] eco_retry.tcl]
+    source [file join [file dirname [info script]] eco_route.tcl]
+    exit
+}
+file delete -force $eco_route_odb $eco_route_state
 
 set spef $out_dir/5_3_eco_before.spef
 exec env EXTRACT_ODB=$out_dir/5_route.odb EXTRACT_SPEF=$spef \
@@ -555,10 +569,43 @@ foreach net [$block getNets] {
 puts "ECO: [llength $held_nets] nets held, $long_nets of them long; $long_hold_nets long nets short of the hold margin are not held"
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+
+# The slice's timing view gives each output one clock-to-output arc a
+# corner, and flat timing of the extracted top reads the configuration read
+# row of the spine (u_spine.cfg_rdata_row, captured straight from the
+# slices' cfg_rdata and cfg_ack) later in hold than the views do: in R42 the
+# ECO met it with its 5 ps margin and sign-off with +1.9 ps on the views,
+# while make check-flat-sta found -7.1 ps at FF on five of its registers
+# (R34: -5.9 ps). Those registers' clock pins take 15 ps more hold
+# uncertainty than the clock's own for the hold repair.
+set eco_read_row_hold_ps 15.0
+set eco_clock_sdc [file join [file dirname $::env(TOP_SDC)] milvus_nav_clocks.sdc]
+set channel [open $eco_clock_sdc]
+set clock_text [read $channel]
+close $channel
+if {![regexp -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[all_clocks\]} $clock_text -> clock_hold_ps]} {
+    error "eco: no hold uncertainty of all clocks in $eco_clock_sdc"
+}
+set read_row_clock_pins {}
+foreach cell [get_cells -quiet u_spine.cfg_rdata_row*_reg] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+            lappend read_row_clock_pins $pin
+        }
+    }
+}
+if {[llength $read_row_clock_pins] == 0} {
+    error "eco: no clock pin of u_spine.cfg_rdata_row found"
+}
+set_clock_uncertainty -hold [expr {$clock_hold_ps + $eco_read_row_hold_ps}] $read_row_clock_pins
+puts "ECO: [llength $read_row_clock_pins] read-row clock pins take\
+      [expr {$clock_hold_ps + $eco_read_row_hold_ps}] ps of hold uncertainty for the repair"
+
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
     -max_buffer_percent $repair_hold_buffers
 set_case_analysis 0 [get_ports scan_en]
+set_clock_uncertainty -hold $clock_hold_ps $read_row_clock_pins
 
 foreach net $held_nets {
     $net setDoNotTouch 0
@@ -1148,122 +1195,34 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $gaps] M5 strap-pair gaps closed, $gap_nets nets with M5 wires in them"
 
-set named_pins {}
-if {[file exists $eco_pins_file]} {
-    set channel [open $eco_pins_file]
-    set named_pins [lsort -unique [split [string trim [read $channel]] "\n"]]
-    close $channel
-}
-foreach pin $named_pins {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-        error "eco: cannot read pin $pin from $eco_pins_file"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        puts "ECO: $pin from $eco_pins_file names no instance"
-        continue
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    if {$net ne "NULL"} {
-        dict set touched [$net getName] $net
-    }
-}
-if {$eco_attempt >= 3} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: attempt $eco_attempt, [llength $named_pins] pins named before, [dict size $touched] nets lose their wires"
+puts "ECO: attempt $eco_attempt, [dict size $touched] nets lose their wires"
 
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/eco_congestion.rpt
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-if {[catch {detailed_route -droute_end_iter $eco_route_rounds \
-                -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    puts "ECO: detailed route stopped on attempt $eco_attempt: $message"
-    exit 3
-}
-
-# Violations against the strips go with them. A net that the router leaves
-# against anything else (R40: fl_data[349] shorted to u_slice3's M6
-# obstruction) loses its wires and is routed once more beside the finished
-# nets, with the strips still in place.
-proc eco_violation_nets {report} {
-    set nets {}
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources] || [string match *obstruction:* $sources]} {
-            continue
-        }
-        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-            dict set nets $name 1
-        }
-    }
-    close $channel
-    return [dict keys $nets]
-}
-set mended_nets [eco_violation_nets $report_dir/eco_drc.rpt]
-if {[llength $mended_nets] > 0} {
-    puts "ECO: routed again: [join $mended_nets {, }]"
-    set_routing_layers -signal $route_estimate_layers -clock $route_clock_layers
-    global_route -start_incremental
-    foreach name $mended_nets {
-        # The report escapes brackets as the database names them, except
-        # in a port's net.
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "eco: violation report names net $name, which is not in the block"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-    file rename -force $report_dir/eco_drc.rpt $report_dir/eco_drc_first.rpt
-    if {[catch {detailed_route -droute_end_iter $eco_route_rounds \
-                    -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-        if {![string match *DRT-1231* $message]} {
-            error $message
-        }
-        puts "ECO: detailed route stopped on attempt $eco_attempt: $message"
-        exit 3
-    }
-}
-
+# The database before the detailed route, for the next attempts. The
+# obstructions that the router sees only while it runs are named by layer
+# and box, so that a later attempt finds them in the database.
+set eco_new_count      [llength $placed_anew]
+set eco_rerouted_count [dict size $touched]
+set eco_obstruction_keys {}
 foreach obstruction [concat $strip_obstructions $gap_obstructions] {
-    odb::dbObstruction_destroy $obstruction
+    set box [$obstruction getBBox]
+    lappend eco_obstruction_keys [list [[$box getTechLayer] getName] \
+                                      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-write_db $out_dir/5_3_eco.odb
-
-set violations 0
-set channel [open $report_dir/eco_drc.rpt]
-while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-        incr violations
-    }
-}
+write_db $eco_route_odb
+set channel [open $eco_route_state w]
+puts $channel "# Written by flow/milvus_nav/eco.tcl beside 5_3_eco_groute.odb"
+puts $channel [list set eco_new_count $eco_new_count]
+puts $channel [list set eco_rerouted_count $eco_rerouted_count]
+puts $channel [list set eco_obstruction_keys $eco_obstruction_keys]
 close $channel
-set table [open $report_dir/eco_summary.txt w]
-puts $table [format "%-24s %d" cells_new_or_resized [llength $placed_anew]]
-puts $table [format "%-24s %d" nets_rerouted [dict size $touched]]
-puts $table [format "%-24s %d" drc_violations $violations]
-close $table
+
+source [file join [file dirname [info script]] eco_route.tcl]
+
