@@ -55,11 +55,16 @@ read_corner_views
 set_parasitics
 set_dont_use [get_lib_cells $synth_dont_use]
 
+# The extracted networks are read over placement estimates, as in the
+# slice's ECO: a net that the repair changes then gets an estimate of its new
+# wire instead of none, since the extracted network names only the net's
+# old pins.
 proc read_constraints {} {
     global spef
     set ::clock_tree_built 1
     read_sdc $::env(TOP_SDC)
     set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -568,7 +573,10 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $held_nets] nets held, $long_nets of them long; $long_hold_nets long nets short of the hold margin are not held"
 
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# A pin swap keeps the net but moves it to a pin that its extracted network
+# does not name, so no estimate replaces the missing wire; the repair swaps
+# no pins.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
 
 # The slice's timing view gives each output one clock-to-output arc a
 # corner, and flat timing of the extracted top reads the configuration read
