@@ -54,6 +54,7 @@ R38   make signoff on the R37 tree stage      sign-off    -5.0      --          
 R40   make signoff from synthesis, new RTL    sign-off    -156.3    --          -5.8        1,023   2      3,361          r40_make_signoff_quote_tap_rtl
 R41   make signoff: slice ECO, top to route   sign-off    +4.9      0           +4.4        0       0      8,706          r41_make_signoff_slice_eco_top_route
 R42   make signoff from the top's ECO         sign-off    -136.4    -369.9      +1.9        1,016   20     3,364          r42_make_signoff_top_eco
+R43   make signoff, mended top ECO, stopped   sign-off    +4.9      0           +4.4        0       0      8,706          r43_make_signoff_eco_mend_stopped
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -123,3 +124,8 @@ R42's figures are the top's sign-off: the setup WNS is ``tdo_en``'s
 (-30.2 ps among ``clk`` paths), the TNS is the flat timing's at SS with
 both TAP outputs, and the DRC count is the ECO router's (7 shorts at
 sign-off).
+R43's figures are the slice's sign-off, which repeated R41's. The top was
+built again from synthesis through its route stage (R41's figures) and its
+mended ECO was in round 1 of its detailed route (round 0: 4,756
+violations) when the machine's session ended; the top has no figure of its
+own from that run.

@@ -17,38 +17,47 @@ and that section lists them: the scan channels are wired through the
 slices in the RTL, a configuration write keeps all 64 bits of a quote word,
 the BIST fail bits hold through a core reset, and the TAP drives `tdo_en`.
 
-R40 built both levels from synthesis on the changed RTL with `make`. In
-R41, `make signoff SIGNOFF_FLAGS=--record` on the same checkout, after the
-ECO stages of both levels had changed, redid the slice from its ECO on
-R40's slice route and the top from its floorplan through its route; the
-top's ECO stopped there. R42, the same command, went on from the top's
-ECO. R41's slice and R42's top are the current layouts.
+R40 built both levels from synthesis with `make` on the changed RTL. In
+R41, `make signoff SIGNOFF_FLAGS=--record` redid the slice from its ECO on
+R40's slice route and the top from its floorplan through its route stage.
+R42, the same command, went on from the top's ECO. R41's slice is the
+current slice layout.
 
 The slice is signed off: SIGNOFF PASS with 27 checks passed, in R41 and
-again in R42 on the same layout (setup +4.9 ps at SS, hold +4.4 ps at FF,
-IR drop 0.35%, 32.9 mW).
+again in R42 and R43 on the same layout (setup +4.9 ps at SS, hold +4.4 ps
+at FF, IR drop 0.35%, 32.9 mW).
 
-The top is not signed off (R42: SIGNOFF FAIL). Its ECO repaired setup and
-hold on the extracted route, but its detailed route stopped twice on a pin
-without an access point, and the third attempt rerouted every signal net,
-clock nets and held long nets included. On that route setup misses by
-30.2 ps at SS on five `clk` endpoints, 75 clock pins are over 60 ps at TT,
-21 pins are over the slew limit at SS, and the router left two nets shorted
-to VSS, which sign-off's `routing` and `lvs` find. Hold meets in every mode
-and corner at sign-off (+1.9 ps at FF; flat timing finds -7.1 ps at FF on
-the spine's read row), the row taps lie 3.0 ps apart at SS and 3.9 ps
-at FF, and the whole chip's registers span 95.0 ps at SS. `tdo` and
-`tdo_en` miss their 10 ns output budget before the rising edge of `tck` by
-their launch-to-pin delay (-136.4 ps at SS), which a TDO that changes on
-the falling edge, as IEEE 1149.1 requires, cannot meet.
+The top is not signed off. Its last finished layout is R42's, made with
+the top ECO script of commit `550ed3d` on R41's top route and recorded at
+commit `9a6d36b` (R42: SIGNOFF FAIL, failed `routing`, `lvs` and
+`electrical`). That ECO repaired setup and hold on the extracted route,
+but its detailed route stopped twice on a pin without an access point,
+and its third attempt rerouted every signal net, clock nets and held long
+nets included. On that route setup misses by 30.2 ps at SS on five `clk`
+endpoints, 75 clock pins are over 60 ps at TT, 21 pins are over the slew
+limit at SS, and the router left two nets shorted to VSS, which sign-off's
+`routing` and `lvs` find. Hold meets in every mode and corner at sign-off
+(+1.9 ps at FF; flat timing finds -7.1 ps at FF on the spine's read row),
+the row taps lie 3.0 ps apart at SS and 3.9 ps at FF, and the whole chip's
+registers span 95.0 ps at SS. `tdo` and `tdo_en` miss their 10 ns output
+budget before the rising edge of `tck` by their launch-to-pin delay
+(-136.4 ps at SS), which a TDO that changes on the falling edge, as IEEE
+1149.1 requires, cannot meet. The top's figures below are R42's.
+
+The top ECO scripts in the tree (`flow/milvus_nav/eco.tcl`,
+`eco_retry.tcl` and `eco_route.tcl`) are not those that made R42, and no
+top layout has been finished with them: R43 ran them on the top rebuilt
+from synthesis and stopped in their detailed route when the machine's
+session ended (record R43). The script that made R42 is kept as
+`flow/retired/milvus_nav_eco_r42.tcl`, outside the build and CI; it runs
+in a checkout of `550ed3d` in place of `flow/milvus_nav/eco.tcl`.
 
 The top is repaired on its global route, where its register tree is also
 reshaped and trimmed group by group, and by an ECO on the extracted route
 that mends slews with stronger drivers instead of new buffers, trims the
 slice tree's branches, buffers the ports that the scan stitch wires after
 placement and keeps top wires clear of the slices' blockages while it
-routes. No script or patch of an earlier ECO or metal change is kept
-outside the flow.
+routes.
 
 ## Targets and measured results
 
@@ -88,7 +97,9 @@ typical-only SRAM views, so every such figure is an estimate.
 
 ## Open items
 
-Each is a row of `signoff/pending` with its figure, from R42.
+The figures are R42's. Setup, the TAP outputs, clock-pin slew and the
+flat timing are rows of `signoff/pending`; `routing`, `lvs` and
+`electrical` are not listed there as open, and they fail on R42's layout.
 
 - The top's ECO route. Its detailed route stopped twice on a pin without
   an access point (`DRT-1231`, on `u_fx.g_entry[2].rate[7]_reg/SE` and on
@@ -98,14 +109,17 @@ Each is a row of `signoff/pending` with its figure, from R42.
   worst), where the repair had met them all in its estimate; 75 clock
   pins over 60 ps at TT, worst 107.2 ps (R40: 8 pins); 21 pins over the
   slew limit at SS, worst `u_spine.cfg_wdata_row[58]_reg/D` 531.2 ps
-  (sign-off `electrical` fails). A pin-access failure needs a mend that
-  keeps the other nets' wires.
+  (sign-off `electrical` fails). The ECO in the tree keeps the other
+  nets' wires on such a stop (Sign-off, below), and has not yet finished
+  a layout.
 - Top routing and LVS: the router left `fl_data[213]` and `net8899`
   shorted to VSS and to the slices `u_slice2` and `u_slice7`, and `_13356_`
   to `u_slice3` (7 M6 shorts at sign-off). The ECO's second route of the
   shorted nets, with its M6 strips still in place, ended with the same
-  shorts, so that step does not mend them as written; it also took VSS
-  into its list of nets.
+  shorts, so that step did not mend them; it also took VSS into its list
+  of nets. The ECO in the tree routes such nets again together with the
+  signal nets beside them and never a supply net, and has not yet
+  finished a layout.
 - `tdo` and `tdo_en` miss their 10 ns output budget before the rising edge
   of `tck` by their launch-to-pin delay: -136.4 ps at SS, -102.8 ps at TT,
   -84.0 ps at FF. IEEE 1149.1 requires TDO to change on the falling edge,
@@ -116,6 +130,7 @@ Each is a row of `signoff/pending` with its figure, from R42.
   (sign-off on the views meets hold at +1.9 ps); setup as sign-off.
 - One mutant survives at the top, the draw's read enable of a sum macro
   stuck at 1, which changes no port (R28, again in R42).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only
@@ -151,15 +166,23 @@ top from its floorplan. When the top's build fails, neither the top's
 sign-off nor the own checks run, and the target fails.
 
 Each level is repaired after routing by an ECO stage on extracted
-parasitics. The slice's ECO times the nets that it changes on placement
-estimates and swaps no pins, since a changed net's extracted network names
-only its old pins. The top's ECO mends slew and load misses with a stronger
+parasitics. Both ECOs time the nets that they change on placement
+estimates and swap no pins in their setup repair, since a changed net's
+extracted network names only its old pins. The top's ECO mends slew and load misses with a stronger
 driver of the same family, never a new buffer (its upsizing looks for pins
 over 304 ps, 5% under the limit, and sizes drivers for 240 ps). It buffers
 every signal port that meets anything but a single buffer and every slice
-output net over its slew limit, trims the slice tree's branches and rows
-toward the latest slice clock pin, and routes again the nets of any router
-violation that is not against its own strips. The top is built against the
+output net over its slew limit, and trims the slice tree's branches and
+rows toward the latest slice clock pin. In its hold repair the spine's
+read-row registers take 15 ps more hold uncertainty than the clock's.
+Its detailed route keeps every wire that the repair did not change. When
+the router stops on a pin without an access point (`DRT-1231`), a further
+attempt, up to the sixth, starts from the database written before the
+detailed route and routes the named pins' nets again as well. A router
+violation left after the rounds, other than against the ECO's own M6
+strips, is mended by routing its signal nets again together with the
+signal nets within 1 um of it, then 3 um; supply nets never take part,
+and a clock net only when a violation names it. The top is built against the
 routed slice's views (`build/nav_slice/views`). Power reads copies of the
 macro Liberty without the kit's placeholder power (`make
 macro-power-libs`), and `make check-sources-milvus_nav` holds the committed
@@ -167,7 +190,7 @@ bump feed points (`signoff/milvus_nav_sources.toml`) to the floorplan's.
 The top's chains are reordered by clock leaf in its clock tree stage, which
 writes `scan_chains_cts.rpt` for the checks and simulations. The slice's
 ECO routes in a session of its own, since with both corners' parasitics
-loaded its router reached 23.5 GB. R41 and R42 ran `make signoff` in this checkout
+loaded its router reached 23.5 GB. R41, R42 and R43 ran `make signoff`
 with no step by hand; in R42 the top's ECO was built by the sign-off step
 after the build step had stopped, on the ECO script as mended in between
 (record R42, section 1).
@@ -196,7 +219,7 @@ clock-path slew, so there is no clock-slew script.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model |
 | `doc/` | specification, interface, design review and integration notes |
-| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing, final-view and GDS scripts of both levels, the own sign-off checks in `flow/checks/`, and the constraints in `flow/sdc/` |
+| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing, final-view and GDS scripts of both levels, the own sign-off checks in `flow/checks/`, the constraints in `flow/sdc/`, and in `flow/retired/` the top ECO script that made R42 (outside the build and CI) |
 | `signoff/` | the sign-off configurations and the locked limits |
 | `designs/` | the design descriptions that sign-off reads |
 | `runs/` | the run table and a record of each run that decided something |
