@@ -852,10 +852,11 @@ A run is started by a 0 to 1 change of the TAP's start register (section
 A start register that is still 1 when the core leaves reset does not start a
 new run. A new run needs the register to be written to 0 and then to 1.
 
-The engine makes 10 operations at each of 256 addresses. A run lasts from the
-rise of the start register to the done bit, about 2,570 cycles with idle
-slices, plus the time the slices take to empty their quote FIFOs. Traffic is
-let through at the edge that sets done. CORE_STATUS shows done one APB read
+The engine makes 10 operations at each of 256 addresses, one a cycle, so no
+run lasts less than 2,560 cycles. A run lasts from the rise of the start
+register to the done bit, about 2,570 cycles with idle slices, plus the time
+the slices take to empty their quote FIFOs. Traffic is let through at the
+edge that sets done. CORE_STATUS shows done one APB read
 later, since the read crosses to ``clk`` and back. In the testbench's
 ``bist`` run, with idle slices, done is set 2,570 cycles after the start
 register rises, and the CORE_STATUS poll first shows it 80 cycles later.
@@ -1326,8 +1327,10 @@ ordering           back-to-back updates, ETF quotes and FX changes on one fund, 
                    wait bound with one bank saturated
 runs               run descriptors: empty, 1 to 63 entries, 64 entries, wrap at entry 1023,
                    FX sweeps after a core reset
-bist               March C- through the TAP, fail bits, TDO and ``tdo_en`` on the falling
-                   edge, a core reset just before a status capture, ``trst_n`` after a run
+bist               March C- through the TAP, the run length (the first CORE_STATUS read that
+                   shows done ends 2,560 to 2,800 cycles after the start register rises),
+                   fail bits, TDO and ``tdo_en`` on the falling edge, a core reset just
+                   before a status capture, ``trst_n`` after a run
 random             random traffic, FX and parameter writes and sum reads against the model
 =================  ==========================================================================
 

@@ -3160,7 +3160,10 @@ module milvus_nav_tb;
       // March C- on all 72 macros
       tap_set_ir(IR_MBIST_START);
       tap_dr(1, 80'd1, out);
-      start = cyc;
+
+      // The run is timed from the falling edge of tck in Update-DR, where
+      // the start register rises, half a tck period before tap_dr returns.
+      start = cyc - longint'($ceil(($realtime - last_negedge) / clk_period));
       running_seen = 1'b0;
       data = '0;
       while (data[0] != 1'b1) begin
@@ -3173,6 +3176,14 @@ module milvus_nav_tb;
         end
       end
       note($sformatf("BIST done after about %0d cycles", cyc - start));
+
+      // run length
+      if (cyc - start < 2560)
+        fail($sformatf("CORE_STATUS shows BIST done %0d cycles after the start register rose, fewer than the 2,560 of 10 operations at 256 addresses",
+                       cyc - start));
+      else if (cyc - start > 2800)
+        fail($sformatf("the first CORE_STATUS read that shows BIST done ends %0d cycles after the start register rose, later than 2,800",
+                       cyc - start));
       if (!running_seen)
         fail("CORE_STATUS never showed BIST running");
       if (data[1])

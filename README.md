@@ -130,6 +130,10 @@ flat timing are rows of `signoff/pending`; `routing`, `lvs` and
   (sign-off on the views meets hold at +1.9 ps); setup as sign-off.
 - One mutant survives at the top, the draw's read enable of a sum macro
   stuck at 1, which changes no port (R28, again in R42).
+- The gate-level BIST simulation (`make bist-sim-final`) bounds the run
+  length only from above (4,000 `clk` cycles), so a final netlist whose
+  engine skipped operations would still pass it. The bench's `bist` run
+  bounds it on both sides on the RTL.
 
 ## Tools
 
