@@ -152,9 +152,10 @@ check, the reference model's tests, the RTL reset simulation, the bench's
 BIST run with a stuck macro bit (`make bist-fault`), `signoff run --only
 lock,design,bench` at both levels, mutants at both levels and coverage, the
 slice flow through placement, the slice's views from placement, `signoff
-run --early` on both levels, and the floorplan checks of both levels. It took 18 min 31 s
-on a clean clone of commit `0bdeec2` beside a top ECO, and 24 min 52 s on
-`550ed3d` beside a top ECO and the slice's sign-off.
+run --early` on both levels, and the floorplan checks of both levels. It took
+30 min 45 s on a clean clone of commit `4282092` with an empty HOME and no
+other run beside it (18 min 31 s on `0bdeec2` and 24 min 52 s on `550ed3d`,
+each beside a top ECO).
 
 ## Sign-off
 
