@@ -98,8 +98,8 @@ typical-only SRAM views, so every such figure is an estimate.
 ## Open items
 
 The figures are R42's. Setup, the TAP outputs, clock-pin slew and the
-flat timing are rows of `signoff/pending`; `routing`, `lvs` and
-`electrical` are not listed there as open, and they fail on R42's layout.
+flat timing are rows of `signoff/pending`, and so are `routing`, `lvs`
+and `electrical`, which fail on R42's layout.
 
 - The top's ECO route. Its detailed route stopped twice on a pin without
   an access point (`DRT-1231`, on `u_fx.g_entry[2].rate[7]_reg/SE` and on
