@@ -88,6 +88,19 @@ proc report_stage {name} {
 }
 report_stage eco_before
 
+# Every endpoint short of the hold margin at each corner, for the reports
+# before and after the hold repair
+proc report_hold_list {name} {
+    global report_dir eco_hold_margin
+    sta::redirect_file_begin $report_dir/${name}_hold_list.txt
+    foreach corner {slow fast} {
+        puts "Corner $corner: endpoints under $eco_hold_margin ps of hold slack"
+        report_checks -path_delay min -scenes $corner -slack_max $eco_hold_margin \
+            -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1
+    }
+    sta::redirect_file_end
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -577,6 +590,7 @@ puts "ECO: [llength $held_nets] nets held, $long_nets of them long; $long_hold_n
 # does not name, so no estimate replaces the missing wire; the repair swaps
 # no pins.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+report_stage eco_after_setup
 
 # The slice's timing view gives each output one clock-to-output arc a
 # corner, and flat timing of the extracted top reads the configuration read
@@ -610,8 +624,12 @@ puts "ECO: [llength $read_row_clock_pins] read-row clock pins take\
       [expr {$clock_hold_ps + $eco_read_row_hold_ps}] ps of hold uncertainty for the repair"
 
 unset_case_analysis [get_ports scan_en]
+report_stage eco_before_hold
+report_hold_list eco_before_hold
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
     -max_buffer_percent $repair_hold_buffers
+report_stage eco_after_hold
+report_hold_list eco_after_hold
 set_case_analysis 0 [get_ports scan_en]
 set_clock_uncertainty -hold $clock_hold_ps $read_row_clock_pins
 
