@@ -55,6 +55,7 @@ R40   make signoff from synthesis, new RTL    sign-off    -156.3    --          
 R41   make signoff: slice ECO, top to route   sign-off    +4.9      0           +4.4        0       0      8,706          r41_make_signoff_slice_eco_top_route
 R42   make signoff from the top's ECO         sign-off    -136.4    -369.9      +1.9        1,016   20     3,364          r42_make_signoff_top_eco
 R43   make signoff, mended top ECO, stopped   sign-off    +4.9      0           +4.4        0       0      8,706          r43_make_signoff_eco_mend_stopped
+R44   make signoff again from synthesis       sign-off    +4.9      0           +4.4        0       0      8,706          r44_make_signoff_from_synthesis
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -129,3 +130,7 @@ built again from synthesis through its route stage (R41's figures) and its
 mended ECO was in round 1 of its detailed route (round 0: 4,756
 violations) when the machine's session ended; the top has no figure of its
 own from that run.
+R44's figures are the slice's sign-off, which repeated R41's. The top was
+built again from synthesis; its record was written while its route stage
+was in its detailed route (748 violations after round 7), and the top has
+no figure of its own from that run yet.

@@ -24,8 +24,9 @@ R42, the same command, went on from the top's ECO. R41's slice is the
 current slice layout.
 
 The slice is signed off: SIGNOFF PASS with 27 checks passed, in R41 and
-again in R42 and R43 on the same layout (setup +4.9 ps at SS, hold +4.4 ps
-at FF, IR drop 0.35%, 32.9 mW).
+again in R42, R43 and R44 on the same layout (setup +4.9 ps at SS, hold
++4.4 ps at FF, IR drop 0.35%, 32.9 mW); R43 and R44 rebuilt it from
+synthesis and came out with R41's figures.
 
 The top is not signed off. Its last finished layout is R42's, made with
 the top ECO script of commit `550ed3d` on R41's top route and recorded at
@@ -48,7 +49,8 @@ The top ECO scripts in the tree (`flow/milvus_nav/eco.tcl`,
 `eco_retry.tcl` and `eco_route.tcl`) are not those that made R42, and no
 top layout has been finished with them: R43 ran them on the top rebuilt
 from synthesis and stopped in their detailed route when the machine's
-session ended (record R43). The script that made R42 is kept as
+session ended (record R43), and R44, rebuilt from synthesis again, had
+not reached them when its record was written (record R44). The script that made R42 is kept as
 `flow/retired/milvus_nav_eco_r42.tcl`, outside the build and CI; it runs
 in a checkout of `550ed3d` in place of `flow/milvus_nav/eco.tcl`.
 
