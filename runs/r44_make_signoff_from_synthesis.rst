@@ -11,14 +11,16 @@ synthesis, in the same steps as R43:
 - 11:44, at ``d071be8``: ``make route-nav_slice SLICE_THREADS=14``, the
   slice from synthesis through its route stage (13:14), and beside it
   ``make milvus_nav-synth``;
-- 13:36, at ``0414f7a``: ``make signoff SIGNOFF_FLAGS=--record SIDE_JOBS=3
+- 13:36, at ``d071be8``: ``make signoff SIGNOFF_FLAGS=--record SIDE_JOBS=3
   SLICE_THREADS=7``, which made the slice's ECO, final stage, GDS and
   views, signed the slice off beside the top's build, and built the top
   from its floorplan.
 
-Before make reached the top's ECO, its script gained timing reports after
-the setup repair and before and after the hold repair (``0138b2f``), which
-change no repair. This record was written while the top's route stage was
+While it ran, ``signoff/pending`` took back its ``routing``, ``lvs`` and
+``electrical`` rows (``0414f7a``, before the slice's sign-off began; the
+rows are the top's), and, before make reached the top's ECO, the ECO
+script gained timing reports after the setup repair and before and after
+the hold repair (``0138b2f``), which change no repair. This record was written while the top's route stage was
 in its detailed route; the top has no figure of its own beyond that stage
 yet, and the figures below are those that the make log and the stage logs
 printed.
