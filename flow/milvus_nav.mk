@@ -96,9 +96,11 @@ TOP_CTS_INPUTS   := $(TOP_OUT)/3_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balanc
                     $(TOP_OUT)/scan_chains.rpt $(TOP_SDC_FILES)
 TOP_ROUTE_INPUTS := $(TOP_OUT)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/retap.tcl \
                     $(TOP_FLOW)/setup.tcl flow/lib/clock.tcl $(TOP_SDC_FILES)
-TOP_ECO_INPUTS   := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl \
-                    $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/extract.tcl \
+TOP_ECO_INPUTS   := $(TOP_OUT)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl \
                     $(TOP_FLOW)/setup.tcl $(TOP_SDC_FILES)
+TOP_DROUTE_INPUTS := $(TOP_OUT)/5_3_eco_groute.odb $(TOP_OUT)/5_3_eco_groute_state.tcl \
+                    $(TOP_FLOW)/eco_droute.tcl $(TOP_FLOW)/eco_retry.tcl $(TOP_FLOW)/eco_route.tcl \
+                    $(TOP_FLOW)/setup.tcl
 TOP_FINAL_INPUTS := $(TOP_OUT)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl \
                     $(TOP_FLOW)/picture.py $(TOP_SDC_FILES)
 TOP_GDS_INPUTS   := $(TOP_OUT)/6_final.def $(TOP_FLOW)/gds.py flow/lib/def_stubs.py $(TOP_KIT_GDS) $(TOP_KIT_LYT)
@@ -128,7 +130,7 @@ endef
 
 .PHONY: milvus_nav milvus_nav-synth milvus_nav-floorplan milvus_nav-place \
         milvus_nav-standin check-floorplan-milvus_nav check-floorplan top-force \
-        cts-milvus_nav route-milvus_nav eco-milvus_nav final-milvus_nav gds-milvus_nav \
+        cts-milvus_nav route-milvus_nav eco-repair-milvus_nav eco-milvus_nav final-milvus_nav gds-milvus_nav \
         selftest-milvus_nav check-sources-milvus_nav views-milvus_nav
 
 milvus_nav: gds-milvus_nav
@@ -278,20 +280,33 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sha
 # -----------------------------------------------------------------------------
 
 eco-milvus_nav: $(TOP_OUT)/5_3_eco.odb
+eco-repair-milvus_nav: $(TOP_OUT)/5_3_eco_groute.odb
 
+# The repair stage ends with the database before the detailed route and the
+# state that the route needs beside it; the detailed route is the next
+# stage, so that it starts again without the repairs.
 $(TOP_STAMPS)/eco.sha: top-force $(TOP_OUT)/5_route.odb
 	$(call top_stamp,$(TOP_ECO_INPUTS) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST),$(TOP_SLICE_VIEW))
 
-# The ECO exits with status 3 when its detailed route finds a pin without
-# an access point. Each further attempt starts from the first one's
-# database before its detailed route and takes the named pins' nets as well
-# (eco.tcl); the sixth is the last.
-$(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha
+$(TOP_OUT)/5_3_eco_groute.odb $(TOP_OUT)/5_3_eco_groute_state.tcl &: $(TOP_STAMPS)/eco.sha
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_LOGS)/5_3_eco_repair.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/5_3_eco_repair.log; exit 1; }
+	@grep '^ECO: .*nets lose their wires' $(TOP_LOGS)/5_3_eco_repair.log
+
+$(TOP_STAMPS)/eco_droute.sha: top-force $(TOP_OUT)/5_3_eco_groute.odb
+	$(call top_stamp,$(TOP_DROUTE_INPUTS),$(TOP_SLICE_VIEW))
+
+# An attempt exits with status 3 when its detailed route finds a pin without
+# an access point. Each attempt starts from the repair stage's database, and
+# each further one takes the pins named so far into its nets to route again
+# (eco_droute.tcl); the sixth is the last.
+$(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco_droute.sha
 	@mkdir -p $(TOP_LOGS)
 	@rm -f $(TOP_OUT)/5_3_eco_pins.txt
 	@for attempt in 1 2 3 4 5 6; do \
-	    echo "eco attempt $$attempt"; \
-	    $(TOP_ENV) ECO_ATTEMPT=$$attempt $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
+	    echo "eco route attempt $$attempt"; \
+	    $(TOP_ENV) ECO_ATTEMPT=$$attempt $(TOP_OPENROAD) $(TOP_FLOW)/eco_droute.tcl \
 	        > $(TOP_LOGS)/5_3_eco_$$attempt.log 2>&1; \
 	    status=$$?; cp $(TOP_LOGS)/5_3_eco_$$attempt.log $(TOP_LOGS)/5_3_eco.log; \
 	    sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \

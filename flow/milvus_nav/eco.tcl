@@ -12,34 +12,12 @@ file mkdir $report_dir $out_dir/logs
 set eco_setup_margin 5
 set eco_hold_margin  5
 
-# The ECO's detailed route stops after 20 rounds. On R17's routed top (1,466
-# hold buffers, 2,807 nets rerouted) the violations went 5,423, 675, 485,
-# 87, 35, 33, 32 and 32 in the first eight, and each later round took about
-# 2.8 minutes, nearly all on one thread. In R22 rounds 13 to 20 took the
-# count from 28 to 16. R29's went from 21 to 10 in round 19 and ended at
-# 10, so the rounds stop at 30.
-set eco_route_rounds 30
-
-# The ECO's detailed route can stop with DRT-1231 (a pin without access
-# point) on a net that the repair did not touch: the router takes a pin into
-# a worker where that net's old wire meets it, and finds none of the pin's
-# present access points inside the worker. The stage then exits with status
-# 3 and the make recipe takes the pins that the router names into
-# 5_3_eco_pins.txt. The first attempt writes the database as it stands
-# before its detailed route (5_3_eco_groute.odb, with the state that the
-# route needs beside it), and each further attempt starts from there, takes
-# the wires of the named pins' nets as well, and routes again. No attempt
-# reroutes every net, since the other nets' wires are those on which the
-# repair was timed.
-set eco_pins_file   $out_dir/5_3_eco_pins.txt
+# The stage ends with the database before the detailed route
+# (5_3_eco_groute.odb) and the state that the route needs beside it
+# (5_3_eco_groute_state.tcl). The detailed route is a stage of its own
+# (eco_droute.tcl), so that it can start again without the repairs.
 set eco_route_odb   $out_dir/5_3_eco_groute.odb
 set eco_route_state $out_dir/5_3_eco_groute_state.tcl
-set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
-if {$eco_attempt > 1} {
-    source [file join [file dirname [info script]] eco_retry.tcl]
-    source [file join [file dirname [info script]] eco_route.tcl]
-    exit
-}
 file delete -force $eco_route_odb $eco_route_state
 
 set spef $out_dir/5_3_eco_before.spef
@@ -623,11 +601,68 @@ set_clock_uncertainty -hold [expr {$clock_hold_ps + $eco_read_row_hold_ps}] $rea
 puts "ECO: [llength $read_row_clock_pins] read-row clock pins take\
       [expr {$clock_hold_ps + $eco_read_row_hold_ps}] ps of hold uncertainty for the repair"
 
+# The hold repair loses count of its buffers. In the resizer's public
+# source (RepairHold.cc, repairEndHold, of the version whose progress table
+# has an Area column, as this OpenROAD's has), a buffer that leaves the
+# worst setup slack worse and under the setup margin, or the driver's slew
+# more than 20% worse, is backed out and the count of inserted buffers is
+# set to zero instead of taken down by one. RSZ-0032 then names only the
+# buffers inserted after the last one backed out: the ECO of the R44 build
+# reported 10 where the block gained 769 (hold* cells, 1,987 in
+# 5_route.odb and 2,756 before the ECO's detailed route). The repair also
+# ends when a pass leaves the count no higher than at its start, so a
+# buffer backed out in any pass after the first ends it with endpoints
+# still short of the margin (RSZ-0064): that ECO ended at -8.4 ps at FF on
+# u_fx.g_entry[5].rate[23]_reg/SI, which R42's ECO had repaired on the
+# same route. On the slice's clock-tree database with 60 ps more hold
+# uncertainty (record R45), one call reported 170 buffers where the block
+# gained 33,141 and ended at -37.5 ps (RSZ-0064); a second call added 2,908
+# and met the 5 ps margin. The repair is therefore called again while a call
+# adds buffers, as counted in the block, and the worst hold slack is under
+# the margin, within the buffer allowance of a single call.
+set eco_hold_calls 8
+proc eco_hold_cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc eco_repair_hold {} {
+    global eco_hold_calls eco_hold_margin repair_hold_buffers report_dir
+    set insts [llength [[ord::get_db_block] getInsts]]
+    set allowance [expr {int($insts * $repair_hold_buffers / 100.0)}]
+    set start [eco_hold_cell_count]
+    set channel [open $report_dir/eco_hold_calls.txt w]
+    puts $channel [format "%-5s %8s %8s %12s" call added total worst_hold_ps]
+    for {set call 1} {$call <= $eco_hold_calls} {incr call} {
+        set left [expr {$allowance - ([eco_hold_cell_count] - $start)}]
+        if {$left <= 0} {
+            puts "ECO: hold repair stops at call $call, its allowance of $allowance buffers used"
+            break
+        }
+        set before [eco_hold_cell_count]
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
+            -max_buffer_percent [expr {100.0 * $left / $insts}]
+        set added [expr {[eco_hold_cell_count] - $before}]
+        set worst [worst_slack -min]
+        puts $channel [format "%-5d %8d %8d %12.1f" $call $added \
+                           [expr {[eco_hold_cell_count] - $start}] $worst]
+        puts [format "ECO: hold repair call %d added %d buffers (%d in all), worst hold slack %.1f ps" \
+                  $call $added [expr {[eco_hold_cell_count] - $start}] $worst]
+        if {$added == 0 || $worst >= $eco_hold_margin} {
+            break
+        }
+    }
+    close $channel
+}
+
 unset_case_analysis [get_ports scan_en]
 report_stage eco_before_hold
 report_hold_list eco_before_hold
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
-    -max_buffer_percent $repair_hold_buffers
+eco_repair_hold
 report_stage eco_after_hold
 report_hold_list eco_after_hold
 set_case_analysis 0 [get_ports scan_en]
@@ -1226,14 +1261,14 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: attempt $eco_attempt, [dict size $touched] nets lose their wires"
+puts "ECO: [dict size $touched] nets lose their wires"
 
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/eco_congestion.rpt
 
-# The database before the detailed route, for the next attempts. The
+# The database before the detailed route, for the detailed route stage. The
 # obstructions that the router sees only while it runs are named by layer
-# and box, so that a later attempt finds them in the database.
+# and box, so that each attempt of that stage finds them in the database.
 set eco_new_count      [llength $placed_anew]
 set eco_rerouted_count [dict size $touched]
 set eco_obstruction_keys {}
@@ -1249,6 +1284,3 @@ puts $channel [list set eco_new_count $eco_new_count]
 puts $channel [list set eco_rerouted_count $eco_rerouted_count]
 puts $channel [list set eco_obstruction_keys $eco_obstruction_keys]
 close $channel
-
-source [file join [file dirname [info script]] eco_route.tcl]
-

@@ -1,22 +1,23 @@
 # ============================================================================
 # eco_retry.tcl
-# A further attempt at the routed milvus_nav's ECO route
+# An attempt at the routed milvus_nav's ECO route, from the repair stage's database
 # ============================================================================
 
-# Sourced by eco.tcl from its second attempt on. The first attempt's
-# database before its detailed route is read again, the nets of the pins
-# that the router named (DRT-1231) lose their wires as well, and only they
-# are routed again globally before the detailed route of eco_route.tcl.
+# Sourced by eco_droute.tcl in each attempt. The repair stage's database
+# before the detailed route is read, and from the second attempt on the
+# nets of the pins that the router named (DRT-1231) lose their wires as
+# well; only they are routed again globally before the detailed route of
+# eco_route.tcl.
 
 if {![file exists $eco_route_odb] || ![file exists $eco_route_state]} {
-    error "eco: attempt $eco_attempt needs $eco_route_odb and $eco_route_state from the first attempt"
+    error "eco: attempt $eco_attempt needs $eco_route_odb and $eco_route_state from the repair stage"
 }
 set_thread_count $thread_count
 read_db $eco_route_odb
 source $eco_route_state
 set block [ord::get_db_block]
 
-# The router's obstructions of the first attempt, found by layer and box
+# The router's obstructions of the repair stage, found by layer and box
 set strip_obstructions {}
 set gap_obstructions {}
 foreach obstruction [$block getObstructions] {
@@ -42,7 +43,10 @@ if {[file exists $eco_pins_file]} {
         error "eco: a pin of $eco_pins_file is named by two attempts: $named_lines"
     }
 }
-if {[llength $named_pins] == 0} {
+if {$eco_attempt == 1 && [llength $named_pins] > 0} {
+    error "eco: attempt 1, but $eco_pins_file already names pins: $named_pins"
+}
+if {$eco_attempt > 1 && [llength $named_pins] == 0} {
     error "eco: attempt $eco_attempt, but $eco_pins_file names no pin"
 }
 set named_nets {}
