@@ -8,15 +8,19 @@ TOP_OUT         := build/milvus_nav
 TOP_LOGS        := $(TOP_OUT)/logs
 TOP_STAMPS      := $(TOP_OUT)/stamps
 TOP_STANDIN     := $(TOP_OUT)/standin
-# The top is built against the routed slice's views. The slice's
-# clock-tree-stage views (TOP_SLICE_VIEWS=build/nav_slice/views_cts) let the
-# top start before the slice is routed, but their clock insertion differs
-# from the routed slice's: 13.2 ps longer at SS than R13's, 16.0 ps shorter
-# at FF than R16's, from the same tree. A top balanced on them meets the
-# routed slice with that error in its boundary timing. The final stage
-# always reads the routed slice's views.
-TOP_SLICE_VIEWS ?= build/nav_slice/views
+# The top is built against the routed slice's views. Those in views/nav_slice
+# are the slice flow's views of the routed slice, copied there by make
+# update-slice-views and committed, so that the top's stages up to its ECO
+# need no slice build and can run beside one. The final stage reads the views
+# that the slice build writes (TOP_FINAL_VIEWS) and stops when they differ
+# from those on which the top was built. The slice's clock-tree-stage views
+# (build/nav_slice/views_cts) are no stand-in for them: their clock insertion
+# differs from the routed slice's (13.2 ps longer at SS than R13's, 16.0 ps
+# shorter at FF than R16's, from the same tree), and a top balanced on them
+# meets the routed slice with that error in its boundary timing.
+TOP_SLICE_VIEWS ?= views/nav_slice
 TOP_FINAL_VIEWS ?= build/nav_slice/views
+TOP_VIEW_NAMES  := nav_slice.lef nav_slice_slow.lib nav_slice_fast.lib nav_slice_typical.lib
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -131,7 +135,7 @@ endef
 .PHONY: milvus_nav milvus_nav-synth milvus_nav-floorplan milvus_nav-place \
         milvus_nav-standin check-floorplan-milvus_nav check-floorplan top-force \
         cts-milvus_nav route-milvus_nav eco-repair-milvus_nav eco-milvus_nav final-milvus_nav gds-milvus_nav \
-        selftest-milvus_nav check-sources-milvus_nav views-milvus_nav
+        selftest-milvus_nav check-sources-milvus_nav views-milvus_nav update-slice-views
 
 milvus_nav: gds-milvus_nav
 milvus_nav-synth: $(TOP_OUT)/1_synth.v
@@ -144,6 +148,16 @@ final-milvus_nav: $(TOP_OUT)/6_final.odb
 gds-milvus_nav: $(TOP_OUT)/6_final.gds
 
 top-force:
+
+# The committed slice views are the slice build's views of the routed slice,
+# copied unchanged. Their generator is the slice flow (views-nav_slice,
+# flow/nav_slice/views.tcl).
+update-slice-views: $(SLICE_VIEW_FILES)
+	@if [ "$(SLICE_VIEW_STAGE)" != final ]; then \
+	    echo "update-slice-views: only views of the routed slice (SLICE_VIEW_STAGE=final) are committed"; exit 1; fi
+	@mkdir -p views/nav_slice
+	cp $(SLICE_VIEW_FILES) views/nav_slice/
+	flow/lib/same_views.sh views/nav_slice $(SLICE_VIEWS) $(TOP_VIEW_NAMES)
 
 # -----------------------------------------------------------------------------
 # Stand-in views and interim constraints
@@ -320,7 +334,14 @@ $(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco_droute.sha
 # Fill, extraction and final views
 # -----------------------------------------------------------------------------
 
+# The stages before this one read TOP_SLICE_VIEWS; when those are not the
+# slice build's own, each must equal the view that the build wrote.
 $(TOP_STAMPS)/final.sha: top-force $(TOP_OUT)/5_3_eco.odb $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST)
+	@if [ "$(TOP_SLICE_VIEW)" = real ] && [ "$(TOP_SLICE_VIEWS)" != "$(TOP_FINAL_VIEWS)" ]; then \
+	    flow/lib/same_views.sh $(TOP_SLICE_VIEWS) $(TOP_FINAL_VIEWS) $(TOP_VIEW_NAMES) \
+	        || { echo "milvus_nav: the top was built on views that the slice build no longer writes;"; \
+	             echo "milvus_nav: make update-slice-views, then build the top again"; exit 1; }; \
+	fi
 	$(call top_stamp,$(TOP_FINAL_INPUTS) $(TOP_FINAL_LIB) $(TOP_FINAL_LIB_FAST),$(TOP_SLICE_VIEW))
 
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef &: \

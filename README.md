@@ -167,9 +167,13 @@ builds both levels to GDS and their hand-off views, runs `signoff run` on
 `nav_slice` while the top is built (`SIDE_JOBS` cores beside the top's
 `THREADS`), then on `milvus_nav`, and then the project's own checks.
 `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv`.
-Each stage is redone when the content of its inputs changes, and the top's
-floorplan follows the slice's views, so a change to the slice rebuilds the
-top from its floorplan. When the top's build fails, neither the top's
+Each stage is redone when the content of its inputs changes. The top's
+floorplan follows the committed slice views, so a change to the slice
+stops the top's final stage until `make update-slice-views` commits the
+new views, which then rebuild the top from its floorplan. From an empty
+build folder the top need not wait for the slice: `make scan-nav_slice
+macro-power-libs`, then `make eco-milvus_nav` beside `make gds-nav_slice
+views-nav_slice`, and `make signoff` goes on from there. When the top's build fails, neither the top's
 sign-off nor the own checks run, and the target fails.
 
 Each level is repaired after routing by an ECO stage on extracted
@@ -181,16 +185,28 @@ over 304 ps, 5% under the limit, and sizes drivers for 240 ps). It buffers
 every signal port that meets anything but a single buffer and every slice
 output net over its slew limit, and trims the slice tree's branches and
 rows toward the latest slice clock pin. In its hold repair the spine's
-read-row registers take 15 ps more hold uncertainty than the clock's.
-Its detailed route keeps every wire that the repair did not change. When
-the router stops on a pin without an access point (`DRT-1231`), a further
-attempt, up to the sixth, starts from the database written before the
-detailed route and routes the named pins' nets again as well. A router
+read-row registers take 15 ps more hold uncertainty than the clock's, and
+the tool's hold repair is called again, up to eight times, while a call
+adds buffers and hold is still short of the margin: when the tool backs a
+buffer out it sets its count of inserted buffers to zero, which ends its
+repair early and makes its RSZ-0032 count wrong (the calls and what each
+added are in `reports/eco_hold_calls.txt`). The top's ECO is two stages:
+the repairs end with the database before the detailed route
+(`5_3_eco_groute.odb`, `make eco-repair-milvus_nav`), and the detailed
+route starts from it, so that a route that stops, or a session that ends,
+does not cost the repairs. The detailed route keeps every wire that the
+repair did not change. When the router stops on a pin without an access
+point (`DRT-1231`), a further attempt, up to the sixth, starts from the
+same database and routes the named pins' nets again as well. A router
 violation left after the rounds, other than against the ECO's own M6
 strips, is mended by routing its signal nets again together with the
 signal nets within 1 um of it, then 3 um; supply nets never take part,
 and a clock net only when a violation names it. The top is built against the
-routed slice's views (`build/nav_slice/views`). Power reads copies of the
+routed slice's views committed in `views/nav_slice`, which `make
+update-slice-views` copies unchanged from the slice build's
+(`build/nav_slice/views`), so that the top's stages up to its ECO need no
+slice build and can run beside one. The top's final stage reads the slice
+build's views and stops when they differ from the committed ones. Power reads copies of the
 macro Liberty without the kit's placeholder power (`make
 macro-power-libs`), and `make check-sources-milvus_nav` holds the committed
 bump feed points (`signoff/milvus_nav_sources.toml`) to the floorplan's.
@@ -229,5 +245,6 @@ clock-path slew, so there is no clock-slew script.
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing, final-view and GDS scripts of both levels, the own sign-off checks in `flow/checks/`, the constraints in `flow/sdc/`, and in `flow/retired/` the top ECO script that made R42 (outside the build and CI) |
 | `signoff/` | the sign-off configurations and the locked limits |
 | `designs/` | the design descriptions that sign-off reads |
+| `views/` | the routed slice's abstract and timing views on which the top is built, copied from the slice build by `make update-slice-views` |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/` | the model's tests and the project's own scan, reset and BIST simulations (`tests/final/` for the final netlists) |
