@@ -56,6 +56,7 @@ R41   make signoff: slice ECO, top to route   sign-off    +4.9      0           
 R42   make signoff from the top's ECO         sign-off    -136.4    -369.9      +1.9        1,016   20     3,364          r42_make_signoff_top_eco
 R43   make signoff, mended top ECO, stopped   sign-off    +4.9      0           +4.4        0       0      8,706          r43_make_signoff_eco_mend_stopped
 R44   make signoff again from synthesis       sign-off    +4.9      0           +4.4        0       0      8,706          r44_make_signoff_from_synthesis
+R45   both levels again, two-stage top ECO    sign-off    +4.9      0           +4.4        0       0      8,706          r45_top_eco_stages_committed_views
 ====  ======================================  ==========  ========  ==========  ==========  ======  =====  =============  ======================
 
 R10's detailed route ended at 27 violations in its fifth round, with the
@@ -134,3 +135,8 @@ R44's figures are the slice's sign-off, which repeated R41's. The top was
 built again from synthesis; its record was written while its route stage
 was in its detailed route (748 violations after round 7), and the top has
 no figure of its own from that run yet.
+R45's figures are the slice's sign-off (run by hand in that session, the
+same as R41's). The top was built again from synthesis on the committed
+slice views; its ECO's repairs met setup and hold in their estimate, and
+its detailed route stopped on a pin without an access point in its first
+three attempts; the top has no figure of its own from that run yet.

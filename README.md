@@ -46,11 +46,14 @@ budget before the rising edge of `tck` by their launch-to-pin delay
 1149.1 requires, cannot meet. The top's figures below are R42's.
 
 The top ECO scripts in the tree (`flow/milvus_nav/eco.tcl`,
-`eco_retry.tcl` and `eco_route.tcl`) are not those that made R42, and no
-top layout has been finished with them: R43 ran them on the top rebuilt
-from synthesis and stopped in their detailed route when the machine's
-session ended (record R43), and R44, rebuilt from synthesis again, had
-not reached them when its record was written (record R44). The script that made R42 is kept as
+`eco_droute.tcl`, `eco_retry.tcl` and `eco_route.tcl`) are not those that
+made R42, and no top layout has been finished with them. R43 and R44
+stopped before their end when the machine's session ended. In R45 their
+repairs met setup and hold in the ECO's estimate (`clk` setup +8.1 ps at
+SS, hold +5.0 ps at FF, after the hold repair's second call), and their
+detailed route stopped on a pin without an access point (`DRT-1231`) in
+its first three attempts, on a pin of a net that the repair had not
+changed each time (record R45). The script that made R42 is kept as
 `flow/retired/milvus_nav_eco_r42.tcl`, outside the build and CI; it runs
 in a checkout of `550ed3d` in place of `flow/milvus_nav/eco.tcl`.
 
@@ -113,7 +116,12 @@ and `electrical`, which fail on R42's layout.
   slew limit at SS, worst `u_spine.cfg_wdata_row[58]_reg/D` 531.2 ps
   (sign-off `electrical` fails). The ECO in the tree keeps the other
   nets' wires on such a stop (Sign-off, below), and has not yet finished
-  a layout.
+  a layout. In R45 its route stopped in this way on
+  `u_fx.g_entry[2].rate[7]_reg/SE`, `u_slice1/fl_data[79]` and
+  `u_slice1/fl_data[91]`, one attempt each, about 40 minutes an attempt.
+  Each of those pins is crossed by a line of the router's cell grid where
+  the net's wire meets it; no rule has yet been found that picks out such
+  nets before the route without taking thousands of wires (record R45).
 - Top routing and LVS: the router left `fl_data[213]` and `net8899`
   shorted to VSS and to the slices `u_slice2` and `u_slice7`, and `_13356_`
   to `u_slice3` (7 M6 shorts at sign-off). The ECO's second route of the
@@ -130,6 +138,12 @@ and `electrical`, which fail on R42's layout.
   read row from the slices' configuration read registers, whose early
   arrival the slice view's single clock-to-output arc a corner overstates
   (sign-off on the views meets hold at +1.9 ps); setup as sign-off.
+- The tool's hold repair ends early and miscounts its buffers after it
+  backs one out (record R45). The top's ECO calls it again until it adds
+  none. The clock tree and route stages of both levels and the slice's
+  ECO call it once; the top's ECO repairs what the top's stages leave,
+  and the slice's hold is met after its ECO (+4.4 ps at FF, R41 and
+  R45).
 - One mutant survives at the top, the draw's read enable of a sum macro
   stuck at 1, which changes no port (R28, again in R42).
 - The gate-level BIST simulation (`make bist-sim-final`) bounds the run
