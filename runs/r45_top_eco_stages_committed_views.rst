@@ -171,9 +171,28 @@ Attempt  Start       Nets rerouted     Rounds (violations) and end
 3        10:39       and               5,103, 1,206, 1,038, 559, 508, 468,
                      ``fl_data[175]``  441, 424, 415; ``DRT-1231`` on
                                        ``u_slice1/fl_data[91]`` in round 9
-4        11:22       and               (running when this record was
-                     ``fl_data[187]``  written)
+4        11:22       and               5,137, 1,206, 1,038, 584, 521, 444,
+                     ``fl_data[187]``  435, 432, 429, 427, 358, 280, 244,
+                                       164, 129, 85, 72, 179, 51, 48, 23,
+                                       20, 20, 19, 19, 19, 19, 13, 10, 10;
+                                       no stop in 30 rounds (13:00)
 =======  ==========  ================  ======================================
+
+The fourth attempt ended its 30 rounds with 10 markers, 7 of them not
+against the ECO's own obstructions, all M6 shorts of three nets at the
+edge of a slice's open M6 zone (the 20 um beside its inner edge):
+``fl_data[213]`` with VDD and ``u_slice2`` at x = 283.637 to 284.075 um,
+``_13356_`` with ``u_slice3`` at 283.829 um and ``net8899`` with VSS and
+``u_slice7`` at 333.621 to 334.059 um. They are R42's three shorted nets,
+and the route stage's report already has shorts of ``_13356_`` and
+``net8899`` at the same edges. Their guides in ``5_route.odb`` run M6
+through the slices' M6 blockage: ``fl_data[213]`` from x = 277.02 to
+283.86 um over ``u_slice2`` (blocked up to 283.858 um), ``net8899`` from
+332.31 to 334.59 um into ``u_slice7`` (blocked from 333.848 um). So they
+start in the route stage's global route, which ends with 1,016 cells of
+overflow and sends these nets over blocked M6, and the detailed router
+then ends their M6 wires inside the blockage. The ECO's first mend pass
+(the three nets and the 9 signal nets within 1 um) began at 13:00.
 
 The first two stops are those of R42's ECO, on the same route. None of the
 three nets was changed by the repair. What was read of them in the
@@ -216,11 +235,18 @@ crosses them, and no stop has named one of their pins.
 6. Still open
 =============
 
-- The top's ECO route: the fourth attempt was running when this record
-  was written. The make recipe allows six attempts; a stop in the sixth
-  ends the stage with an error. Whether the stops come from the wires that meet pins on
-  a line of the router's cell grid is not shown, and no rule picks those
-  nets out yet.
+- The top's ECO route: the fourth attempt finished its rounds, and its
+  mend passes were running when this record was written. Whether the
+  three stops come from the wires that meet pins on a line of the
+  router's cell grid is not shown, and no rule picks those nets out yet;
+  the fourth attempt, with the same geometry at many other slice pins,
+  did not stop.
+- The M6 shorts of ``fl_data[213]``, ``_13356_`` and ``net8899`` start in
+  the route stage's global route (guides over the slices' M6 blockage,
+  1,016 cells of overflow). A rerouting of those nets in the ECO, with its
+  guides made again on a grid that keeps the overflow, may end the same
+  way, as R42's did; the mend that this points to is in the route stage's
+  global route and was not tried.
 - No top layout of this run is finished, so there is no top sign-off, no
   flat timing and no picture of it. ``signoff/pending``,
   ``runs/signoff.csv`` and the README keep R42's figures.
