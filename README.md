@@ -118,7 +118,8 @@ and `electrical`, which fail on R42's layout.
   nets' wires on such a stop (Sign-off, below), and has not yet finished
   a layout. In R45 its route stopped in this way on
   `u_fx.g_entry[2].rate[7]_reg/SE`, `u_slice1/fl_data[79]` and
-  `u_slice1/fl_data[91]`, one attempt each, about 40 minutes an attempt.
+  `u_slice1/fl_data[91]`, one attempt each, about 40 minutes an attempt;
+  the fourth attempt ran its 30 rounds without a stop.
   Each of those pins is crossed by a line of the router's cell grid where
   the net's wire meets it; no rule has yet been found that picks out such
   nets before the route without taking thousands of wires (record R45).
@@ -129,7 +130,10 @@ and `electrical`, which fail on R42's layout.
   shorts, so that step did not mend them; it also took VSS into its list
   of nets. The ECO in the tree routes such nets again together with the
   signal nets beside them and never a supply net, and has not yet
-  finished a layout.
+  finished a layout. In R45 the same three nets were shorted after the
+  ECO's rounds, and their route-stage guides already run M6 over the
+  slices' M6 blockage (the global route's 1,016 cells of overflow), so
+  the shorts start in the route stage's global route (record R45).
 - `tdo` and `tdo_en` miss their 10 ns output budget before the rising edge
   of `tck` by their launch-to-pin delay: -136.4 ps at SS, -102.8 ps at TT,
   -84.0 ps at FF. IEEE 1149.1 requires TDO to change on the falling edge,
