@@ -304,6 +304,7 @@ $(TOP_STAMPS)/eco.sha: top-force $(TOP_OUT)/5_route.odb
 
 $(TOP_OUT)/5_3_eco_groute.odb $(TOP_OUT)/5_3_eco_groute_state.tcl &: $(TOP_STAMPS)/eco.sha
 	@mkdir -p $(TOP_LOGS)
+	@rm -f $(TOP_OUT)/5_3_eco_pins.txt
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_LOGS)/5_3_eco_repair.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/5_3_eco_repair.log; exit 1; }
 	@grep '^ECO: .*nets lose their wires' $(TOP_LOGS)/5_3_eco_repair.log
@@ -314,11 +315,17 @@ $(TOP_STAMPS)/eco_droute.sha: top-force $(TOP_OUT)/5_3_eco_groute.odb
 # An attempt exits with status 3 when its detailed route finds a pin without
 # an access point. Each attempt starts from the repair stage's database, and
 # each further one takes the pins named so far into its nets to route again
-# (eco_droute.tcl); the sixth is the last.
+# (eco_droute.tcl); the sixth is the last. The named pins belong to the
+# repair stage's database and are kept until it is written again, so that a
+# stage started again (after a session ends, say) goes on from the attempt
+# after the last stop instead of meeting the same stops again.
 $(TOP_OUT)/5_3_eco.odb: $(TOP_STAMPS)/eco_droute.sha
 	@mkdir -p $(TOP_LOGS)
-	@rm -f $(TOP_OUT)/5_3_eco_pins.txt
-	@for attempt in 1 2 3 4 5 6; do \
+	@touch $(TOP_OUT)/5_3_eco_pins.txt
+	@first=$$(( $$(grep -c . $(TOP_OUT)/5_3_eco_pins.txt) + 1 )); \
+	if [ $$first -gt 6 ]; then \
+	    echo "eco route: six attempts already stopped on the pins of $(TOP_OUT)/5_3_eco_pins.txt"; exit 1; fi; \
+	for attempt in $$(seq $$first 6); do \
 	    echo "eco route attempt $$attempt"; \
 	    $(TOP_ENV) ECO_ATTEMPT=$$attempt $(TOP_OPENROAD) $(TOP_FLOW)/eco_droute.tcl \
 	        > $(TOP_LOGS)/5_3_eco_$$attempt.log 2>&1; \

@@ -215,7 +215,9 @@ route starts from it, so that a route that stops, or a session that ends,
 does not cost the repairs. The detailed route keeps every wire that the
 repair did not change. When the router stops on a pin without an access
 point (`DRT-1231`), a further attempt, up to the sixth, starts from the
-same database and routes the named pins' nets again as well. A router
+same database and routes the named pins' nets again as well; the named
+pins are kept until the repair stage writes its database again, so that
+a route stage started again goes on after the last stop. A router
 violation left after the rounds, other than against the ECO's own M6
 strips, is mended by routing its signal nets again together with the
 signal nets within 1 um of it, then 3 um; supply nets never take part,
