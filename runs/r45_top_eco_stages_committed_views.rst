@@ -192,7 +192,11 @@ through the slices' M6 blockage: ``fl_data[213]`` from x = 277.02 to
 start in the route stage's global route, which ends with 1,016 cells of
 overflow and sends these nets over blocked M6, and the detailed router
 then ends their M6 wires inside the blockage. The ECO's first mend pass
-(the three nets and the 9 signal nets within 1 um) began at 13:00.
+(the three nets and the 9 signal nets within 1 um, from 13:00) went 140,
+26, 24, then 22 to 20, and ended with 20 markers, 14 of them not against
+its obstructions, so rerouting the nets on the same global-route grid did
+not mend them, as in R42. The second pass (47 nets within 3 um, from
+13:11) was at 353 after its first round when this record was written.
 
 The first two stops are those of R42's ECO, on the same route. None of the
 three nets was changed by the repair. What was read of them in the
@@ -236,7 +240,10 @@ crosses them, and no stop has named one of their pins.
 =============
 
 - The top's ECO route: the fourth attempt finished its rounds, and its
-  mend passes were running when this record was written. Whether the
+  second mend pass was running when this record was written. The route
+  stage keeps the three named pins with the repair stage's database
+  (``fc87561``), so a route stage started again on this build begins at
+  the fourth attempt. Whether the
   three stops come from the wires that meet pins on a line of the
   router's cell grid is not shown, and no rule picks those nets out yet;
   the fourth attempt, with the same geometry at many other slice pins,
