@@ -1,6 +1,6 @@
-==============================================================
-R45  top on committed slice views, two-stage ECO (in progress)
-==============================================================
+=============================================================
+R45  top on committed slice views, two-stage ECO, shorts left
+=============================================================
 
 1. Run
 ======
@@ -196,7 +196,12 @@ then ends their M6 wires inside the blockage. The ECO's first mend pass
 26, 24, then 22 to 20, and ended with 20 markers, 14 of them not against
 its obstructions, so rerouting the nets on the same global-route grid did
 not mend them, as in R42. The second pass (47 nets within 3 um, from
-13:11) was at 353 after its first round when this record was written.
+13:11) went from 353 after its first round to 30, and the stage wrote
+``5_3_eco.odb`` at 13:28 with 30 markers, 21 of them not against its
+obstructions, every one a short of ``fl_data[213]``, ``net8899`` or
+``_13356_`` (with VSS, VDD and the slices). ``eco_summary.txt``: 820 cells
+new or resized, 1,716 nets rerouted, 4 attempts, 7 markers before the
+mend, 2 mend passes, 30 markers.
 
 The first two stops are those of R42's ECO, on the same route. None of the
 three nets was changed by the repair. What was read of them in the
@@ -239,11 +244,11 @@ crosses them, and no stop has named one of their pins.
 6. Still open
 =============
 
-- The top's ECO route: the fourth attempt finished its rounds, and its
-  second mend pass was running when this record was written. The route
+- The top's ECO ended with the three nets shorted, so its layout cannot
+  be signed off (``routing`` and ``lvs`` would fail as in R42). The route
   stage keeps the three named pins with the repair stage's database
-  (``fc87561``), so a route stage started again on this build begins at
-  the fourth attempt. Whether the
+  (``fc87561``), so a route stage started again on the same repair
+  begins at the fourth attempt. Whether the
   three stops come from the wires that meet pins on a line of the
   router's cell grid is not shown, and no rule picks those nets out yet;
   the fourth attempt, with the same geometry at many other slice pins,

@@ -137,6 +137,7 @@ was in its detailed route (748 violations after round 7), and the top has
 no figure of its own from that run yet.
 R45's figures are the slice's sign-off (run by hand in that session, the
 same as R41's). The top was built again from synthesis on the committed
-slice views; its ECO's repairs met setup and hold in their estimate, and
-its detailed route stopped on a pin without an access point in its first
-three attempts; the top has no figure of its own from that run yet.
+slice views; its ECO's repairs met setup and hold in their estimate, its
+detailed route stopped on a pin without an access point in its first
+three attempts and ran through in the fourth, and it ended with R42's
+three nets shorted on M6 (30 markers), so the top was not signed off.

@@ -53,7 +53,9 @@ repairs met setup and hold in the ECO's estimate (`clk` setup +8.1 ps at
 SS, hold +5.0 ps at FF, after the hold repair's second call), and their
 detailed route stopped on a pin without an access point (`DRT-1231`) in
 its first three attempts, on a pin of a net that the repair had not
-changed each time (record R45). The script that made R42 is kept as
+changed each time, ran through in the fourth, and ended with R42's three
+nets shorted on M6 (30 markers after two mend passes), so that layout
+was not signed off (record R45). The script that made R42 is kept as
 `flow/retired/milvus_nav_eco_r42.tcl`, outside the build and CI; it runs
 in a checkout of `550ed3d` in place of `flow/milvus_nav/eco.tcl`.
 
@@ -131,7 +133,8 @@ and `electrical`, which fail on R42's layout.
   of nets. The ECO in the tree routes such nets again together with the
   signal nets beside them and never a supply net, and has not yet
   finished a layout. In R45 the same three nets were shorted after the
-  ECO's rounds, and their route-stage guides already run M6 over the
+  ECO's rounds and after both mend passes (30 markers), and their
+  route-stage guides already run M6 over the
   slices' M6 blockage (the global route's 1,016 cells of overflow), so
   the shorts start in the route stage's global route (record R45).
 - `tdo` and `tdo_en` miss their 10 ns output budget before the rising edge
