@@ -241,7 +241,39 @@ The right-hand slices (``u_slice4`` to ``u_slice7``, mirrored) have their
 inner-edge pins at x = 313.848 to 314.048 um, where no line of the grid
 crosses them, and no stop has named one of their pins.
 
-6. Still open
+6. Final stage
+==============
+
+``make final-milvus_nav TOP_SLICE_VIEW=real`` (13:36 to 13:43) built the
+final database on the ECO's layout, shorts and all; its view check found
+the slice build's four views equal to the committed ones. On its
+extracted parasitics (``reports/final_timing.txt``):
+
+=============================================  ==============================
+Figure                                         R45 final stage
+=============================================  ==============================
+``clk`` setup at SS                            -21.6 ps
+                                               (``u_flag_merge.flag_data[69]_reg/D``;
+                                               ``flag_data[93]`` -20.4,
+                                               ``[84]`` -14.6, ``[95]`` -13.0,
+                                               ``skid_data[36]`` -10.7 ps)
+``clk`` hold                                   +7.2 ps at SS, +0.6 ps at FF
+``tck`` setup                                  -105.6 ps at SS, -60.2 ps at
+                                               FF (``tdo``, ``tdo_en``)
+TNS at SS                                      -308.6 ps
+=============================================  ==============================
+
+The ECO's estimate had ``clk`` setup at +8.1 ps and hold at +5.0 ps at FF;
+the flag merge's ``flag_data`` registers miss setup on the extracted
+layout by up to 21.6 ps, as ``flag_data[69]`` did in R42 (-25.5 ps). Why
+the estimate missed them was not read in this session: whether the
+two mend passes, which rerouted 59 nets, among them slice outputs
+``fl_data[213]``, ``fl_data[240]`` and ``fl_data[363]``, changed those
+paths is not known. No sign-off ran on this layout.
+
+.. image:: img/milvus_nav_final_r45.png
+
+7. Still open
 =============
 
 - The top's ECO ended with the three nets shorted, so its layout cannot
@@ -259,6 +291,6 @@ crosses them, and no stop has named one of their pins.
   guides made again on a grid that keeps the overflow, may end the same
   way, as R42's did; the mend that this points to is in the route stage's
   global route and was not tried.
-- No top layout of this run is finished, so there is no top sign-off, no
-  flat timing and no picture of it. ``signoff/pending``,
+- The layout of this run has its final database and picture but no GDS,
+  views or sign-off, and its flat timing was not run. ``signoff/pending``,
   ``runs/signoff.csv`` and the README keep R42's figures.

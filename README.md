@@ -55,7 +55,9 @@ detailed route stopped on a pin without an access point (`DRT-1231`) in
 its first three attempts, on a pin of a net that the repair had not
 changed each time, ran through in the fourth, and ended with R42's three
 nets shorted on M6 (30 markers after two mend passes), so that layout
-was not signed off (record R45). The script that made R42 is kept as
+was not signed off; its final stage gives `clk` setup -21.6 ps at SS on
+the flag merge's `flag_data` registers where the ECO's estimate gave
++8.1 ps, and hold +0.6 ps at FF (record R45). The script that made R42 is kept as
 `flow/retired/milvus_nav_eco_r42.tcl`, outside the build and CI; it runs
 in a checkout of `550ed3d` in place of `flow/milvus_nav/eco.tcl`.
 
