@@ -25,8 +25,9 @@ as ``make signoff`` runs it (``signoff run signoff/nav_slice.toml --record
 -j 6 --out build/signoff/nav_slice``), so that a top sign-off would not
 wait for it: SIGNOFF PASS, 27 checks passed, setup +4.9 ps, hold +4.4 ps,
 cell area 8,705.6 um2, 32.9 mW, and ``runs/signoff.csv`` unchanged.
-``make signoff`` itself did not run in this session, since the top's ECO
-did not end.
+``make signoff`` itself did not run in this session: the top's ECO ended
+at 13:28, with three nets shorted that ``routing`` and ``lvs`` would fail,
+too late for a sign-off run before the session's end.
 
 2. Slice
 ========
